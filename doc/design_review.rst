@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix now
+in the specification, and the test or run that covers it with its present
+outcome.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``dec_ready`` low for about four sector times. With one end state for
+       both survivor halves, a sector is traced from the next sector's end
+       state, or traceback overwrites a reorder slot that is being read.
+     - high
+     - Traceback starts only with a free reorder slot, and each survivor half
+       keeps its own end state, so the forward pass stalls instead.
+     - bench run ``backpressure`` (``dec_ready`` low for six sector times,
+       checked bit-exact)
+   * - R2
+     - Back-to-back sectors with the metric shift changed between them. The
+       last symbols of one sector would take the next sector's shift.
+     - medium
+     - Settings are captured with the sector's first beat and travel with the
+       first-symbol flag. Each stage takes its copy when the flag reaches it.
+     - bench run ``settings``
+   * - R3
+     - ``cfg_rst_n`` falls just before the edge at which a sector takes its
+       settings, so asynchronous clears give it a mix of old and default
+       values.
+     - medium
+     - The registers that the core reads are cleared synchronously, after the
+       synchronizer, on one edge.
+     - bench run ``cfgreset`` (reset in each cycle around a sector start) and
+       the register structure in the synthesized netlist
+   * - R4
+     - Windows reach before sample 0 or past the sector's last sample and read
+       stale words.
+     - medium
+     - A start offset of at least one sample, a stated minimum length, zeros
+       past the end with ``STATUS.SHORT``, and writing stopped after 256 beats
+       with ``STATUS.LONG``.
+     - bench runs ``ratio`` and ``markers``
+   * - R5
+     - Port registers on the always-on branch and behind two gates lie 0.4 ns
+       from their clock's mean arrival, outside sign-off's window.
+     - medium
+     - Port registers are held within 0.2 ns of their clock's mean at every
+       corner, as a skew group of their own.
+     - skew script and the sign-off clocks check, after the clock tree
+   * - R6
+     - The window register cannot sit at both sample-buffer read faces when
+       they are 875 um apart.
+     - low
+     - The two macros face each other about 150 um apart near mid-height, and
+       the window register between them captures both.
+     - placed slow-corner timing of the read-data to window paths
+   * - R7
+     - ``addr1[7:4]`` of the 32x256 macro are on the south face, beside the
+       write port.
+     - low
+     - The pin-face check reads faces from the LEF, and the halos keep that
+       face routable.
+     - floorplan check in CI, global route at those faces
+   * - R8
+     - The clock pins stood under a survivor macro, so the root would detour
+       about 250 um.
+     - low
+     - The clock pins stand under the gap between ``u_sv4`` and ``u_sv5``,
+       placed from the macros' positions.
+     - floorplan check in CI, insertion delay after the clock tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - R programmed as 1.100 while the tape runs at 1.102. The true offset
+       grows by about one sample over the sector and must pass from label
+       P-1 to 0, which in a fixed ring lands one sample early and shifts the
+       rest of the sector by a bit.
+     - high
+     - The ring is centred on the best path by a window shift that moves one
+       step at a time, so labels P-1 and 0 of live paths stay 1/P sample
+       apart. Only paths far from the best can jump by a sample.
+     - model check on the ``drift`` case (bits decode correctly, and a model
+       with the shift forced to zero slips), bench run ``drift``
+   * - S2
+     - The core reset alone falls between clock edges while ``dec_valid`` is
+       high, so the downstream logic sees the handshake change mid-cycle. A
+       configuration reset can cut a write enable inside a clock gate's setup
+       window.
+     - medium
+     - Handshakes are cleared on clock edges from the synchronizer, and the
+       logic behind them one cycle later. The minimum reset length covers
+       this sequence.
+     - bench runs ``corereset``, ``bothresets`` and ``cfgreset``
+   * - S3
+     - A 10% derate on the macros' typical view does not cover the slow
+       corner, where sky130 logic is well over 1.5 times slower.
+     - medium
+     - The constraints derate the macros late by 1.10 times the measured
+       slow-to-typical ratio of the standard cells.
+     - placed and signed-off slow-corner timing of every macro read path
+   * - S4
+     - A settings update needs several register writes, and a sector that
+       starts between them decodes with a combination nobody programmed.
+     - medium
+     - Writes go to a staging bank, and a ``COMMIT`` write copies all of it to
+       the active registers on one edge.
+     - bench runs ``registers`` and ``settings``
+   * - S5
+     - After a core reset in mid-sector, the rest of the sector arrives
+       without ``smp_first`` and could be decoded as a short sector of wrong
+       symbols.
+     - medium
+     - After a core reset, beats are discarded until one with ``smp_first``,
+       and they give no output (``STATUS.STRAY``).
+     - bench run ``corereset``

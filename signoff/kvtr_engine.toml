@@ -1,0 +1,50 @@
+# Sign-off configuration of the Kankakee-VTR engine
+include = "signoff/kvtr_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/kvtr_engine/synth.v"
+odb = "build/kvtr_engine/final.odb"
+gds = "build/kvtr_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/kvtr_engine.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/kvtr_engine.sdc"]
+vars = { MODE = "shift" }
+
+# Antenna gate area added to the input pins in a run-time copy of each LEF
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kvtr_engine/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kvtr_engine/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_sb*.u_mem/addr*", "u_sb*.u_mem/wmask0*", "u_ro.u_mem/addr*", "u_ro.u_mem/wmask0*", "u_sv*.u_mem/addr*", "u_sv*.u_mem/wmask0*"]
+reason = "the macros' typical view sets a 0.04 ns transition limit on address and mask pins that no sky130 cell meets; the constraints hold these pins to 0.2 ns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous board inputs, each taken through a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the resets bypass their synchronizers and are driven by the tester"
