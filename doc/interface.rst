@@ -186,7 +186,7 @@ OKAY. ``axi_*prot`` is ignored.
      - ``START``
      - RW
      - 0
-     - [4:0] EXTRA: start offset is P + EXTRA, in 1/P sample
+     - [4:0] EXTRA: start offset is P + floor(P/2) + EXTRA, in 1/P sample
    * - 0x00C
      - ``LEVELS``
      - RW

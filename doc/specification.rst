@@ -68,7 +68,8 @@ k (k = 0 to 511) is
    A_k = \mathrm{START} \cdot 2^{12} + k \cdot \mathrm{RATIO}, \qquad
    r_k = \lfloor A_k / 2^{12} \rfloor
 
-where START = P + ``START.EXTRA`` is the start offset (at least one sample) and
+where START = P + floor(P/2) + ``START.EXTRA`` is the start offset, the
+expected position of symbol 0 (1.5 samples and up), and
 RATIO is the register of that name, the ratio R of samples per symbol times
 P times 4096. R = 1.0 is RATIO = 32768 and R = 1.2 is RATIO = 39322 at P = 8.
 The engine is specified for R from 1.0 to 1.2.
@@ -90,11 +91,18 @@ The window of symbol k starts at position B_k = r_k + s_k. Its slot j
 
    j(p) = (p - s_k) \bmod P .
 
-s_k is zero for k < D. For k >= D it moves by at most one a symbol, steered by
-the best state of symbol k - D:
+The best state of symbol k is the state with the smallest path metric after
+that symbol (modulo compare). Among equal metrics it is the first in window
+order, which starts at slot floor(P/2) and runs up through slot P-1, then
+slot 0 up to slot floor(P/2) - 1, with bit 0 ahead of bit 1 in each slot. So
+when the metrics carry no information (a flat signal, or the first symbols),
+the best state sits in the centre and the window holds still.
 
-1. i* is the state with the smallest path metric after symbol k - D (modulo
-   compare, ties to the lowest state index), and p* its label.
+s_k is -floor(P/2) for k < D, which puts label 0, the programmed start offset,
+in the centre slot. For k >= D the shift moves by at most one a symbol, steered
+by the best state of symbol k - D:
+
+1. p* is the label of the best state of symbol k - D.
 2. e = ((p* - s_{k-D}) mod P) + s_{k-D} - s_{k-1} is the position of that state
    in the window of symbol k - 1.
 3. s_k = s_{k-1} + 1 if e >= floor(P/2) + 1, s_{k-1} - 1 if e <= floor(P/2) - 2,
@@ -105,8 +113,8 @@ P-1 and 0 stays about half a sample away from it. When s moves up by one, the
 label in slot 0 moves to slot P-1, one sample later, and the other labels keep
 their positions. That is the only place where a path jumps by a sample, and it
 happens only to paths far from the best. D is fixed so that the hardware can
-pipeline the search for the best state. s_k is reset to zero at each sector
-start.
+pipeline the search for the best state. s_k starts again at -floor(P/2) at
+each sector start.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -224,8 +232,8 @@ the modulo compare is exact as long as the spread is under 1024.
 Traceback
 ~~~~~~~~~
 
-After symbol 511 the end state is the smallest final metric, modulo compare,
-ties to the lowest index. From it the path is traced back: state i_k = 2p_k +
+After symbol 511 the end state is the best state of symbol 511, as defined
+for the window shift. From it the path is traced back: state i_k = 2p_k +
 b_k gives the symbol's bit b_k and phase p_k, and with c = d_k(i_k) the state
 before it is i_{k-1} = 2((p_k + (c >> 1) - 1) mod P) + (c & 1), down to k = 0.
 The decision of symbol 0 is stored but not used.
@@ -238,19 +246,19 @@ Sector length
 ~~~~~~~~~~~~~
 
 The highest sample that symbol k reads is floor((B_k + P - 1) / P) + 2. With
-the window shift at zero, a sector therefore needs
+the window shift at its start value, a sector therefore needs
 
 .. math::
 
-   L_{min} = \left\lfloor \frac{r_{511} + P - 1}{P} \right\rfloor + 3
+   L_{min} = \left\lfloor \frac{r_{511} - \lfloor P/2 \rfloor + P - 1}{P} \right\rfloor + 3
 
-samples, and a path whose window has moved up by s_511 needs ceil(s_511 / P)
-more. At R = 1.2 and the largest start offset (START.EXTRA = 31, 4.875
-samples) that is 621 samples, or 156 beats. The lowest sample read is
-floor(B_k / P) - 1, which is never below zero because START is at least one
-sample, R is at least 1 and s moves by at most 1/P sample a symbol. A sector
-that reads a sample at or beyond 4B is decoded with zeros there and sets
-``STATUS.SHORT``.
+samples, and a path whose window has moved up by s_511 + floor(P/2) needs
+that many 1/P samples more. At R = 1.2 and the largest start offset
+(START.EXTRA = 31, 5.375 samples) that is 621 samples, or 156 beats. The
+lowest sample read is floor(B_k / P) - 1, which is never below zero because
+START is at least 1.5 samples, R is at least 1 and s moves by at most 1/P
+sample a symbol. A sector that reads a sample at or beyond 4B is decoded with
+zeros there and sets ``STATUS.SHORT``.
 
 Pipeline
 --------
