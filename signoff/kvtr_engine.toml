@@ -10,13 +10,11 @@ gds = "build/kvtr_engine/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/kvtr_engine.sdc"]
-vars = { MODE = "func" }
+sdc = ["flow/sdc/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/kvtr_engine.sdc"]
-vars = { MODE = "shift" }
+sdc = ["flow/sdc/shift.sdc"]
 
 # Antenna gate area added to the input pins in a run-time copy of each LEF
 [[macro]]
