@@ -264,10 +264,13 @@ Resets
 ------
 
 Both resets are asynchronous inputs, active low, and each reaches its domain
-through a two-stage synchronizer. On assertion the port handshakes drop on a
-clock edge, at most two cycles after the reset falls, and the logic behind them
-is cleared one cycle later. On release the logic and the handshakes leave
-reset on the same edge, two to three cycles after the reset rises.
+through a two-stage synchronizer. Counting the first rising edge of the
+reset's own clock after the reset falls as edge 1, the port handshakes are low
+from edge 2, the logic with asynchronous clears is cleared at edge 3, and the
+registers that are cleared synchronously (the configuration registers) take
+their reset values at edge 4. Counting the first edge after the reset rises as
+edge 1, the logic and the handshakes leave reset together at edge 3, so the
+first transfer can take place at edge 4.
 
 .. list-table::
    :header-rows: 1

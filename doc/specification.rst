@@ -415,6 +415,12 @@ configuration reset otherwise.
 In ``test_mode`` the synchronizers are bypassed, so the tester controls both
 resets directly during capture.
 
+The clears act on the reset level. A simulator that starts every register at
+zero never sees a falling edge on a reset that is low from time zero, and a
+register behind a closed clock gate is then never cleared. The testbench
+therefore runs the clocks with both resets high for a few cycles after power-up
+and then asserts them.
+
 Scan
 ----
 
