@@ -160,7 +160,33 @@ def resets(phases):
     return case
 
 
-CASES = (workload, ratio, settings_case, drift, markers, resets)
+def squares(phases):
+    # Noisy sectors against levels far from the signal, at shifts from 0 to 10,
+    # so that errors up to 255 reach the decisions unsaturated. The sectors with
+    # three equal levels leave the choice between branches to the path metrics
+    # and make every bit of a large square count.
+    case = Case("squares", phases)
+    plan = [
+        (1.1, 4, (-100, 20, 90), 0, 40.0),
+        (1.05, 9, (-128, -60, 127), 3, 60.0),
+        (1.15, 20, (-90, 70, 127), 6, 60.0),
+        (1.2, 31, (-128, 0, 127), 8, 70.0),
+        (1.0, 2, (127, -128, 40), 10, 70.0),
+        (1.12, 14, (-40, 100, -128), 7, 60.0),
+        (1.1, 6, (-100, 0, 100), 0, 8.0),
+        (1.08, 11, (-96, 8, 104), 1, 14.0),
+        (1.18, 25, (-110, -4, 96), 2, 20.0),
+        (1.1, 3, (-128, -128, -128), 10, 70.0),
+        (1.14, 17, (127, 127, 127), 9, 70.0),
+        (1.03, 8, (-128, -124, -120), 8, 70.0),
+    ]
+    for n, (rate, extra, levels, shift, noise) in enumerate(plan):
+        case.sector(case.settings_for(rate, extra, levels, shift), 800 + n, count=156, noise=noise,
+                    levels=(-100, 0, 100))
+    return case
+
+
+CASES = (workload, ratio, settings_case, drift, markers, resets, squares)
 
 
 # Output

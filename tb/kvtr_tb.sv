@@ -494,11 +494,13 @@ module kvtr_tb;
     end
   endtask
 
+  // In test_mode the reset bypasses the synchronizer, so the handshakes are low
+  // from the first edge of the reset and high again from the first edge after it
   task automatic track_core_reset(int e);
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      core_hold = core_low_edges >= 3;
+      core_hold = core_low_edges >= (test_mode ? 2 : 3);
     end else begin
       if (core_low_edges > 0) begin
         core_low_edges = 0;
@@ -506,7 +508,7 @@ module kvtr_tb;
         core_release();
       end
       if (core_high_edges < 100) core_high_edges++;
-      core_hold = core_high_edges <= 2;
+      core_hold = !test_mode && core_high_edges <= 2;
     end
     if (core_hold && (smp_ready || dec_valid)) begin
       fail($sformatf("smp_ready %0b dec_valid %0b during the core reset", smp_ready, dec_valid));
@@ -536,14 +538,14 @@ module kvtr_tb;
     if (!cfg_rst_n) begin
       cfg_low_edges++;
       cfg_high_edges = 0;
-      cfg_hold = cfg_low_edges >= 3;
+      cfg_hold = cfg_low_edges >= (test_mode ? 2 : 3);
     end else begin
       if (cfg_low_edges > 0) begin
         cfg_low_edges = 0;
         cfg_high_edges = 0;
       end
       if (cfg_high_edges < 100) cfg_high_edges++;
-      cfg_hold = cfg_high_edges <= 2;
+      cfg_hold = !test_mode && cfg_high_edges <= 2;
     end
     if (cfg_hold && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
       fail($sformatf("AXI4-Lite handshake high during the configuration reset (aw %0b w %0b ar %0b b %0b r %0b)",
@@ -702,7 +704,7 @@ module kvtr_tb;
     bit b_fire;
     bit r_fire;
     logic [33:0] r_word;
-    if (!cfg_rst_n || cfg_high_edges <= 2) begin
+    if (!cfg_rst_n || (!test_mode && cfg_high_edges <= 2)) begin
       write_outstanding = 0;
       read_outstanding = 0;
       write_due = -1;
@@ -1413,6 +1415,20 @@ module kvtr_tb;
     final_checks(case_decoded);
   endtask
 
+  // Settings case, then the squares case with large errors at shifts from 0 to 10
+  task automatic test_settings();
+    int decoded_before;
+    test_plain("settings");
+    if (case_name != "") return;
+    decoded_before = emitted_total;
+    load_case("squares", 1'b0);
+    stream_done = 1'b0;
+    last_taken_index = -1;
+    start_stream();
+    wait_outputs();
+    final_checks(decoded_before + case_decoded);
+  endtask
+
   // cfg_clk rising edges in [first, last], both clk edge numbers
   function automatic int cfg_edges_between(int first, int last);
     int count;
@@ -1503,8 +1519,10 @@ module kvtr_tb;
     logic [31:0] pre_count;
     logic [3:0] pre_flags;
     int fall_edge;
-    passes = 2;
+    int stop;
+    passes = 3;
     load_case(case_name == "" ? "resets" : case_name, 1'b0);
+    stop = 2 * case_sectors;
     initial_reset();
     check_settings_registers("after reset");
     start_stream();
@@ -1565,14 +1583,97 @@ module kvtr_tb;
 
     // During output: beat 30 of a sector leaving, input of later sectors going on
     wait (emitted_total >= 3 && out_beat == 30);
+    sector_gate = stop;
     core_pulse(1'b0, release_edge, offered);
     $display("core reset during output released at edge %0d", release_edge);
     check_first_beat_after(release_edge, offered);
     check_settings_registers("after core reset during output");
-    wait_outputs();
+    wait (driver_waiting_sector == stop && pending.size() == 0 && out_beat == 0);
+    wait_cycles(8);
     $display("%0d sectors decoded after %0d core resets", emitted_total, core_resets);
     final_checks(-1);
     if (emitted_count == 0) fail("no sector decoded after the last core reset");
+
+    test_mode_resets(stop);
+    $display("%0d sectors decoded after the core reset in test_mode", emitted_count);
+    if (emitted_count != total_sectors - stop - 1) begin
+      fail($sformatf("%0d sectors decoded in test_mode, expected %0d", emitted_count, total_sectors - stop - 1));
+    end
+    final_checks(-1);
+  endtask
+
+  // Both resets in test_mode, where they act without the synchronizer delay
+  task automatic test_mode_resets(int stop);
+    int release_edge;
+    int offered;
+    int expected;
+    int read_edge;
+    int first_edge;
+    logic [31:0] value;
+
+    // Decisions of one sector held back, so dec_valid is high when the reset falls
+    dec_hold = 1'b1;
+    sector_gate = stop + 1;
+    wait (driver_waiting_sector == stop + 1 && pending.size() == 1 && dec_valid);
+    wait_cycles(20);
+    clk_drive_point();
+    test_mode = 1'b1;
+    wait_cycles(8);
+
+    // Core reset: handshakes low by the first edge, COUNT and STATUS cleared
+    wait (!prefetch_busy);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_resets++;
+    @(negedge clk);
+    #(half_period - SAMPLE_MARGIN);
+    if (smp_ready || dec_valid) begin
+      fail($sformatf("test_mode core reset: smp_ready %0b dec_valid %0b after its first edge", smp_ready, dec_valid));
+    end
+    check_read(ADDR_COUNT, 32'h0, 32'hFFFF_FFFF, "COUNT during the core reset in test_mode");
+    check_read(ADDR_STATUS, 32'h0, 32'h0000_010F, "STATUS during the core reset in test_mode");
+    @(negedge clk);
+    rst_n = 1'b1;
+    dec_hold = 1'b0;
+    sector_gate = MAX_RUN_SECTORS;
+    release_edge = edge_count + 1;
+    #(2 * DRIVE_DELAY);
+    offered = smp_valid ? smp_index : -1;
+    expected = ((stop + 1) / case_sectors) * case_beats + sector_first_beat[(stop + 1) % case_sectors];
+    if (offered != expected) fail("first beat of the next sector not offered at the test_mode reset release");
+    wait_cycles(4);
+    if (offered >= 0 && (last_taken_index < offered || beat_accept_edge[offered] < release_edge
+                         || beat_accept_edge[offered] > release_edge + 1)) begin
+      fail($sformatf("beat offered at the test_mode core reset release not taken by the second edge (edge %0d)",
+                     beat_accept_edge[offered] - release_edge + 1));
+    end
+    wait_outputs();
+
+    // Configuration reset: AXI4-Lite handshakes low by the first cfg_clk edge
+    axi_lock.get(1);
+    cfg_negedge();
+    cfg_fall();
+    @(negedge clk);
+    #(half_period - SAMPLE_MARGIN);
+    if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
+      fail("test_mode configuration reset: an AXI4-Lite handshake is high after its first cfg_clk edge");
+    end
+    repeat (3) cfg_negedge();
+    cfg_rst_n = 1'b1;
+    first_edge = edge_count + 1;
+    axi_read_raw(active_addr(0), 1'b1, value, read_edge);
+    if (read_edge < 0 || read_edge > first_edge + 2) begin
+      fail($sformatf("read offered at the test_mode configuration reset release taken at edge %0d after it",
+                     read_edge - first_edge + 1));
+    end
+    if (value != SETTING_RESET[0]) fail($sformatf("ACTIVE_RATIO %08h after the test_mode configuration reset", value));
+    axi_lock.put(1);
+    cfg_reset_busy = 1'b0;
+    axi_write(staging_addr(2), case_setting(1, 2));
+    check_settings_registers("after the configuration reset in test_mode");
+    clk_drive_point();
+    test_mode = 1'b0;
+    wait_cycles(8);
   endtask
 
   // Both resets from a random point of traffic
@@ -1843,7 +1944,7 @@ module kvtr_tb;
       "backpressure": test_backpressure();
       "stalls": test_stalls();
       "ratio": test_plain("ratio");
-      "settings": test_plain("settings");
+      "settings": test_settings();
       "drift": test_plain("drift");
       "cfg_reset": test_cfg_reset();
       "core_reset": test_core_reset();
