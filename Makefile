@@ -1,0 +1,83 @@
+# Kankakee-VTR engine build
+DESIGN := kvtr_engine
+NUM_THREADS ?= 4
+PLACE_DENSITY ?= 0.60
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build/$(DESIGN)
+WORK := build/flow
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# RTL from design.json once it exists
+RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+
+export DESIGN BUILD WORK FLOW_HOME PDK_ROOT PLACE_DENSITY
+export SYNTH_NETLIST := $(BUILD)/synth.v
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+.PHONY: all celllist srams synth floorplan place check-floorplan derate clean FORCE
+all: place
+
+# Content stamps
+# A stage is redone only when the content of its committed inputs changes, not their dates.
+$(WORK)/stamp/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(WORK)/stamp/celllist.sha: scripts/cell_list.py
+$(WORK)/stamp/srams.sha: scripts/sram_views.py
+$(WORK)/stamp/synth.sha: $(RTL_FILES) flow/synth.tcl
+$(WORK)/stamp/floorplan.sha: flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sdc/func.sdc
+$(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/sdc/func.sdc
+
+# Restricted cell list
+celllist: $(WORK)/lib/dont_use.txt
+$(WORK)/lib/dont_use.txt: $(WORK)/stamp/celllist.sha
+	python3 scripts/cell_list.py --lib $(foreach corner,$(CORNERS),$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib) \
+	  --out $(WORK)/lib
+
+# SRAM run-time views
+srams: $(WORK)/sram/done
+$(WORK)/sram/done: $(WORK)/stamp/srams.sha
+	python3 scripts/sram_views.py --macros $(SRAM_VIEWS) --out $(WORK)/sram $(SRAMS)
+	touch $@
+
+# Macro derate against the standard cells' slow-to-typical ratio
+derate: $(WORK)/lib/dont_use.txt
+	python3 scripts/macro_derate.py --slow $(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib \
+	  --typical $(WORK)/lib/sky130_fd_sc_hd__tt_025C_1v80.kvtr.lib --sdc flow/sdc/func.sdc flow/sdc/shift.sdc
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(WORK)/stamp/synth.sha $(WORK)/lib/dont_use.txt $(WORK)/sram/done
+	@mkdir -p $(BUILD) $(WORK)/logs
+	LIB_SLOW=$(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib DONT_USE=$(WORK)/lib/dont_use.txt \
+	SRAM_LIBS="$(foreach sram,$(SRAMS),$(WORK)/sram/$(sram)_TT_1p8V_25C.lib)" RTL_FILES="$(RTL_FILES)" \
+	REPORTS=$(WORK)/reports PERIOD_PS=13333 RESET_SYNC_LIST=$(BUILD)/reset_sync.txt \
+	yosys -q -l $(WORK)/logs/1_synth.log -c flow/synth.tcl
+	awk '/=== design hierarchy ===/ {show = 1} show && /^ *[0-9]/ {print}' $(WORK)/reports/synth_units.txt
+
+# Floorplan, pins, taps and power grid
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(WORK)/stamp/floorplan.sha
+	$(OPENROAD) -log $(WORK)/logs/2_floorplan.log flow/floorplan.tcl
+
+# Placement with scan
+place: $(BUILD)/3_place.odb
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(WORK)/stamp/place.sha
+	$(OPENROAD) -log $(WORK)/logs/3_place.log flow/place.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl \
+	  > $(WORK)/logs/3_place_image.log 2>&1
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(BUILD)/3_place.odb
+	CHECK_ODB=$(BUILD)/3_place.odb CHECK_SETUP=flow/setup.tcl RESET_SYNC_LIST=$(BUILD)/reset_sync.txt \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD) $(WORK)

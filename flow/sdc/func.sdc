@@ -1,0 +1,101 @@
+# Kankakee-VTR engine, functional mode
+
+# Clocks
+# cfg_clk is divided from the core source and rises on every other clk edge, so both clocks
+# start at time zero and every path between them is timed. Its period is exactly twice the
+# core period (inside the 26.667 ns limit), or the timer finds no common period for the two.
+create_clock -name clk -period 13.333 [get_ports clk]
+create_clock -name cfg_clk -period 26.666 [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Scan shift is off in functional use.
+set_case_analysis 0 [get_ports scan_en]
+# Off in functional use: test_mode selects the synchronizer bypass of both resets.
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk cfg_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {dec_valid dec_data[*] dec_first dec_last}]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAM macros, typical view only
+# The macros share the process and supply of the standard cells, whose delays grow by a median
+# of 1.792 from tt_025C_1v80 to ss_100C_1v60 (scripts/macro_derate.py). A 10% derate on the
+# typical view would not cover the slow corner, so the late derate is 1.10 x 1.792, rounded up.
+set_timing_derate -late -cell_delay 1.98 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late -cell_delay 1.98 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set_timing_derate -late -cell_check 1.98 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late -cell_check 1.98 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set_timing_derate -early -cell_check 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early -cell_check 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+
+# Slew limit
+# The SRAMs' Liberty limits their address and mask pins to 0.04 ns, which no cell meets and
+# which their flat setup tables do not depend on. Those pins are held to this design limit
+# instead, the macros' own default, and the rest of the design with them.
+set_max_transition 0.5 [current_design]
+
+# Resets
+# rst_n and cfg_rst_n are asynchronous and enter their domains through two-stage synchronizers.
+# The bound keeps each within one cycle of its own clock, from which the handshake latency counts.
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on the asynchronous core reset: the synchronizer samples it at any time.
+set_false_path -hold -from [get_ports rst_n]
+# As for rst_n, one cycle of the configuration clock.
+set_max_delay 26.666 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# No hold check on the asynchronous configuration reset: the synchronizer samples it at any time.
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# Port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set config_clock [at_mean_arrival cfg_clk]
+
+# Sample stream
+set smp_inputs [get_ports {smp_valid smp_data[*] smp_first smp_last}]
+set_input_delay {*}$core_clock -max 5.3 $smp_inputs
+set_input_delay {*}$core_clock -min 0.0 $smp_inputs
+set_output_delay {*}$core_clock -max 5.3 [get_ports smp_ready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports smp_ready]
+
+# Decision stream
+set dec_outputs [get_ports {dec_valid dec_data[*] dec_first dec_last}]
+set_input_delay {*}$core_clock -max 6.7 [get_ports dec_ready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports dec_ready]
+set_output_delay {*}$core_clock -max 6.7 $dec_outputs
+set_output_delay {*}$core_clock -min 0.0 $dec_outputs
+
+# AXI4-Lite
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$config_clock -max 12.0 $axi_inputs
+set_input_delay {*}$config_clock -min 0.0 $axi_inputs
+set_output_delay {*}$config_clock -max 12.0 $axi_outputs
+set_output_delay {*}$config_clock -min 0.0 $axi_outputs
+
+# Test ports
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_clock -max 6.667 $test_inputs
+set_input_delay {*}$core_clock -min 0.0 $test_inputs
+set_output_delay {*}$core_clock -max 6.667 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# Resets, bounded by the exceptions above
+set_input_delay {*}$core_clock -max 6.667 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+set_input_delay {*}$config_clock -max 13.333 [get_ports cfg_rst_n]
+set_input_delay {*}$config_clock -min 0.0 [get_ports cfg_rst_n]

@@ -1,0 +1,51 @@
+# Libraries, corners and parasitics shared by every OpenROAD stage
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set work $::env(WORK)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+file mkdir $work/reports $work/logs
+
+# Corners
+# Repair and placement see the slow corner for setup and the fast one for hold. The SRAMs have
+# only the typical view, which the SDC derates at the slow corner.
+define_corners slow fast
+read_liberty -corner slow $work/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib
+read_liberty -corner fast $work/lib/sky130_fd_sc_hd__ff_n40C_1v95.kvtr.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $work/sram/${master}_TT_1p8V_25C.lib
+  read_liberty -corner fast $work/sram/${master}_TT_1p8V_25C.lib
+}
+
+# Cells the tools must not add
+# The restricted list's cells are missing from the filtered Liberty already. Multi-supply and probe
+# cells are the platform's own exclusions.
+proc restrict_cells {} {
+  global work
+  set fp [open $work/lib/dont_use.txt]
+  set names [read $fp]
+  close $fp
+  lappend names sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  set_dont_use [get_lib_cells -quiet $names]
+}
+
+# Parasitics estimate and routing layers
+proc set_routing {} {
+  global platform
+  source $platform/setRC.tcl
+  set_routing_layers -signal met1-met4 -clock met3-met4
+}
+
+proc report_stage {stage} {
+  global work
+  set file $work/reports/$stage.txt
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $file
+  report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $file
+  report_tns -digits 3 >> $file
+  report_wns -digits 3 >> $file
+  report_worst_slack -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_design_area >> $file
+  puts "$stage: wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]]"
+}

@@ -1,0 +1,294 @@
+# Floorplan and scan targets on a placed database (openroad -exit scripts/check_floorplan.tcl)
+# Inputs: CHECK_ODB, CHECK_SETUP (the flow's setup file), RESET_SYNC_LIST and, optionally,
+# CHECK_UTILIZATION (the target, 45 by default).
+
+set failures 0
+proc verdict {name ok detail} {
+  global failures
+  puts [format "%-4s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Utilization: cells, taps and macros over the core
+set target [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 45.0}]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $area / $core_area}]
+# Scan flops, taps and repair buffers add a few points to the floorplan's figure.
+verdict utilization [expr {$utilization >= $target - 2.0 && $utilization <= $target + 6.0}] \
+  [format "%.1f%% of the core (target %.0f%%, allowed %.0f to %.0f)" $utilization $target \
+    [expr {$target - 2.0}] [expr {$target + 6.0}]]
+
+# Outline
+set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {abs($ratio - 1.6) <= 0.016}] \
+  [format "die %.1f x %.1f um, ratio %.3f (1.6 within 1%%)" [um [$die dx]] [um [$die dy]] $ratio]
+
+# Macros and the faces that carry their pins
+# A face is taken from the LEF pin shapes that touch the macro's outline, in the master's frame.
+proc master_faces {master} {
+  set faces [dict create]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] <= 0} { dict lappend faces S [$mterm getName] }
+        if {[$box yMax] >= $height} { dict lappend faces N [$mterm getName] }
+        if {[$box xMin] <= 0} { dict lappend faces W [$mterm getName] }
+        if {[$box xMax] >= $width} { dict lappend faces E [$mterm getName] }
+      }
+    }
+  }
+  return $faces
+}
+
+proc oriented {face orient} {
+  set flips [dict create R0 {} MX {N S S N} MY {E W W E} R180 {N S S N E W W E}]
+  set map [dict get $flips $orient]
+  return [expr {[dict exists $map $face] ? [dict get $map $face] : $face}]
+}
+
+proc face_of {inst pattern} {
+  set faces {}
+  dict for {face pins} [master_faces [$inst getMaster]] {
+    if {[lsearch -regexp $pins $pattern] >= 0} {
+      lappend faces [oriented $face [$inst getOrient]]
+    }
+  }
+  return [lsort -unique $faces]
+}
+
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    regexp {(u_(sb|sv|ro)\d*)} [$inst getName] -> unit
+    dict set macros $unit $inst
+  }
+}
+verdict macros [expr {[dict size $macros] == 9}] "[dict size $macros] macros: [lsort [dict keys $macros]]"
+
+# Keep-outs: 40 um from the core edge on every face with pins
+set worst 1e9
+set offender ""
+dict for {unit inst} $macros {
+  set box [$inst getBBox]
+  set room [dict create N [um [expr {[$core yMax] - [$box yMax]}]] S [um [expr {[$box yMin] - [$core yMin]}]] \
+    E [um [expr {[$core xMax] - [$box xMax]}]] W [um [expr {[$box xMin] - [$core xMin]}]]]
+  foreach face [dict keys [master_faces [$inst getMaster]]] {
+    set distance [dict get $room [oriented $face [$inst getOrient]]]
+    if {$distance < $worst} {
+      set worst $distance
+      set offender "$unit [oriented $face [$inst getOrient]]"
+    }
+  }
+}
+verdict edge_keepout [expr {$worst >= 40.0}] [format "closest pin face %.1f um from the core edge (%s), at least 40" $worst $offender]
+
+# Spacing: 60 um between macros
+set worst 1e9
+set units [dict keys $macros]
+foreach first $units {
+  foreach second $units {
+    if {$first >= $second} {
+      continue
+    }
+    set a [[dict get $macros $first] getBBox]
+    set b [[dict get $macros $second] getBBox]
+    set gap_x [um [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]]
+    set gap_y [um [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
+    set gap [expr {max($gap_x, $gap_y)}]
+    if {$gap < $worst} {
+      set worst $gap
+      set offender "$first-$second"
+    }
+  }
+}
+verdict macro_spacing [expr {$worst >= 60.0}] [format "closest pair %s, %.1f um apart, at least 60" $offender $worst]
+
+# Orientations and faces
+set expected {u_sb0 R0 u_sb1 MX u_sv0 R0 u_sv1 R0 u_sv2 R0 u_sv3 MX u_sv4 MX u_sv5 MX u_ro R0}
+set wrong {}
+dict for {unit orient} $expected {
+  if {![dict exists $macros $unit] || [[dict get $macros $unit] getOrient] ne $orient} {
+    lappend wrong $unit
+  }
+}
+verdict orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? "wrong: $wrong" : "as planned"}]
+
+set sb0 [dict get $macros u_sb0]
+set sb1 [dict get $macros u_sb1]
+set channel [um [expr {[[$sb1 getBBox] yMin] - [[$sb0 getBBox] yMax]}]]
+set read_ok [expr {[face_of $sb0 {^dout1}] eq "N" && [face_of $sb1 {^dout1}] eq "S" && $channel >= 130.0 && $channel <= 170.0}]
+verdict read_faces $read_ok [format "u_sb0 reads %s, u_sb1 reads %s, %.1f um apart (about 150)" \
+  [face_of $sb0 {^dout1}] [face_of $sb1 {^dout1}] $channel]
+set write_faces {}
+foreach unit {u_sv0 u_sv1 u_sv2 u_sv3 u_sv4 u_sv5} {
+  lappend write_faces [face_of [dict get $macros $unit] {^din0}]
+}
+verdict write_faces [expr {$write_faces eq "S S S N N N"}] "survivor write faces $write_faces (top row down, bottom row up)"
+
+# Pin sides
+proc side {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin]} { return S }
+  if {[$box yMax] >= [$die yMax]} { return N }
+  if {[$box xMin] <= [$die xMin]} { return W }
+  if {[$box xMax] >= [$die xMax]} { return E }
+  return inside
+}
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set want [expr {[string match smp_* $name] ? "W" : [string match dec_* $name] ? "E" : "S"}]
+  if {[side $bterm] ne $want} {
+    lappend wrong "$name:[side $bterm]"
+  }
+}
+verdict pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? "wrong: [lrange $wrong 0 9]" : "smp_* west, dec_* east, the rest south"}]
+
+# Clock pins under the u_sv4 to u_sv5 gap
+set gap_x0 [[[dict get $macros u_sv4] getBBox] xMax]
+set gap_x1 [[[dict get $macros u_sv5] getBBox] xMin]
+set placed {}
+set inside 1
+foreach name {clk cfg_clk} {
+  set box [[$block findBTerm $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set inside [expr {$inside && $x > $gap_x0 && $x < $gap_x1 && [side [$block findBTerm $name]] eq "S"}]
+  lappend placed [format "%s %.1f" $name [um $x]]
+}
+verdict clock_pins $inside [format "%s, gap %.1f to %.1f um" [join $placed ", "] [um $gap_x0] [um $gap_x1]]
+
+# Scan chains, traced from scan_in to scan_out
+# Buffers that repair put on a scan net are followed through.
+proc reach {net} {
+  set flops {}
+  set ports {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      lappend flops $inst
+    } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lassign [reach $output] more_flops more_ports
+        lappend flops {*}$more_flops
+        lappend ports {*}$more_ports
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  return [list $flops $ports]
+}
+
+set fp [open $::env(RESET_SYNC_LIST)]
+set synchronizers [split [string trim [read $fp]] "\n"]
+close $fp
+set lengths {}
+set bad_ends {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set last ""
+  set ends ""
+  while {$net ne "NULL" && $length < 100000} {
+    lassign [reach $net] flops ports
+    if {[llength $flops] == 1} {
+      set last [lindex $flops 0]
+      incr length
+      set net [[$last findITerm Q] getNet]
+    } else {
+      set ends [expr {[llength $flops] ? "fork" : $ports}]
+      break
+    }
+  }
+  if {[lsearch -exact $ends "scan_out\[$chain\]"] < 0} {
+    set length "broken"
+  }
+  lappend lengths $length
+  # A synchronizer's first stage is its flop whose D comes from no flop of the same synchronizer.
+  if {$last ne ""} {
+    foreach prefix $synchronizers {
+      if {[string first "$prefix." [$last getName]] != 0} {
+        continue
+      }
+      set source [[[$last findITerm D] getNet] getFirstOutput]
+      set source_inst [expr {$source eq "NULL" ? "" : [[$source getInst] getName]}]
+      if {[string first "$prefix." $source_inst] != 0} {
+        lappend bad_ends [$last getName]
+      }
+    }
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {__sdf} [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set numbers [lsearch -all -inline -regexp $lengths {^\d+$}]
+set balanced [expr {[llength $numbers] == 8 && [tcl::mathfunc::max {*}$numbers] - [tcl::mathfunc::min {*}$numbers] <= 1}]
+set complete [expr {$balanced && [tcl::mathop::+ {*}$numbers] == $scan_flops}]
+verdict scan_chains [expr {$complete && ![llength $bad_ends]}] \
+  "lengths $lengths for $scan_flops scan flops[expr {[llength $bad_ends] ? ", ending on $bad_ends" : ""}]"
+
+# Flip-flops without scan
+set plain {}
+foreach inst [$block getInsts] {
+  if {[regexp {__(df|edf)} [[$inst getMaster] getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+verdict scan_flops [expr {![llength $plain]}] "[llength $plain] flops without scan"
+
+# Routing layers: signals and their pins on met1 to met4, supply pins on met5
+set fp [open $::env(CHECK_SETUP)]
+set setup [read $fp]
+close $fp
+set layers_ok [regexp -line {^\s*set_routing_layers\s+-signal\s+met1-met4\s+-clock\s+met\d-met4\s*$} $setup]
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+      if {(!$supply && $layer ni {met1 met2 met3 met4}) || ($supply && $layer ne "met5")} {
+        lappend high "[$bterm getName]:$layer"
+      }
+    }
+  }
+}
+verdict routing_layers [expr {$layers_ok && ![llength $high]}] \
+  "[expr {$layers_ok ? "signals met1-met4 in the flow" : "the flow does not hold signals to met1-met4"}][expr {[llength $high] ? ", pins on [lsort -unique $high]" : ", pins in place"}]"
+
+puts [expr {$failures ? "FAIL: $failures checks failed" : "PASS: floorplan and scan targets met"}]
+exit [expr {$failures ? 1 : 0}]
