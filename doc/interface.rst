@@ -175,12 +175,12 @@ OKAY. ``axi_*prot`` is ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4B56_0108 at P = 8
+     - 0x4B56_0106 at P = 6
      - [31:16] 0x4B56, [15:8] version 1, [7:0] P
    * - 0x004
      - ``RATIO``
      - RW
-     - 4096 P (32768)
+     - 4096 P (24576)
      - [15:0] samples per symbol times 4096 P
    * - 0x008
      - ``START``

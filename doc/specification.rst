@@ -25,7 +25,7 @@ Parameters
      - Value
      - Meaning
    * - ``NUM_PHASES`` (P)
-     - 8 (6 to 8 accepted)
+     - 6 (planned 8, 6 to 8 accepted)
      - quantized phase offsets per sample
    * - ``SYMBOLS``
      - 512
@@ -44,7 +44,8 @@ Parameters
      - symbols between a best state and the window shift it steers
 
 P is a parameter of the RTL and of the model. Every number below that depends
-on it is given as a formula, with the value at P = 8.
+on it is given as a formula, with the value at P = 6, the built
+configuration. The choice of P is explained under *Sizes*.
 
 Algorithm
 ---------
@@ -71,7 +72,7 @@ k (k = 0 to 511) is
 where START = P + floor(P/2) + ``START.EXTRA`` is the start offset, the
 expected position of symbol 0 (1.5 samples and up), and
 RATIO is the register of that name, the ratio R of samples per symbol times
-P times 4096. R = 1.0 is RATIO = 32768 and R = 1.2 is RATIO = 39322 at P = 8.
+P times 4096. R = 1.0 is RATIO = 24576 and R = 1.2 is RATIO = 29491 at P = 6.
 The engine is specified for R from 1.0 to 1.2.
 
 Window shift
@@ -108,7 +109,7 @@ by the best state of symbol k - D:
 3. s_k = s_{k-1} + 1 if e >= floor(P/2) + 1, s_{k-1} - 1 if e <= floor(P/2) - 2,
    and s_{k-1} otherwise.
 
-So the best path is held in slot 3 or 4 at P = 8, and the seam between labels
+So the best path is held in slot 2 or 3 at P = 6, and the seam between labels
 P-1 and 0 stays about half a sample away from it. When s moves up by one, the
 label in slot 0 moves to slot P-1, one sample later, and the other labels keep
 their positions. That is the only place where a path jumps by a sample, and it
@@ -137,7 +138,48 @@ rounded half away from zero:
    h_2 = -\frac{(\mu+1)\mu(\mu-2)}{2},\quad
    h_3 = \frac{(\mu+1)\mu(\mu-1)}{6}
 
-At P = 8 the table is:
+At P = 6, the built configuration, the table is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - H[0]
+     - H[1]
+     - H[2]
+     - H[3]
+   * - 0
+     - 0
+     - 64
+     - 0
+     - 0
+   * - 1
+     - -3
+     - 57
+     - 11
+     - -2
+   * - 2
+     - -4
+     - 47
+     - 24
+     - -3
+   * - 3
+     - -4
+     - 36
+     - 36
+     - -4
+   * - 4
+     - -3
+     - 24
+     - 47
+     - -4
+   * - 5
+     - -2
+     - 11
+     - 57
+     - -3
+
+At P = 8 it is:
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +245,7 @@ signed 8-bit values. For label p and level index v (0, 1 or 2):
    \mathrm{bm}_k(p, v) = \min\left(127,\ (y_{j(p)} - \mathrm{LEVEL}[v])^2 \gg \mathrm{SHIFT}\right)
 
 The error is exact (9 bits), its square is 16 bits unsigned, and SHIFT is 0 to
-15. That gives 3P metrics a symbol, 24 at P = 8.
+15. That gives 3P metrics a symbol, 18 at P = 6.
 
 States and recursion
 ~~~~~~~~~~~~~~~~~~~~
@@ -226,7 +268,7 @@ the decision d_k(i) = c, three bits. At the start of a sector M_{-1}(i) = 0 for
 every state.
 
 Every state reaches every other in at most floor(P/2) + 1 symbols, so the
-spread of the metrics stays under (floor(P/2) + 1) x 127 = 635 at P = 8, and
+spread of the metrics stays under (floor(P/2) + 1) x 127 = 508 at P = 6, and
 the modulo compare is exact as long as the spread is under 1024.
 
 Traceback
@@ -254,7 +296,8 @@ the window shift at its start value, a sector therefore needs
 
 samples, and a path whose window has moved up by s_511 + floor(P/2) needs
 that many 1/P samples more. At R = 1.2 and the largest start offset
-(START.EXTRA = 31, 5.375 samples) that is 621 samples, or 156 beats. The
+(START.EXTRA = 31, 6.67 samples) that is 623 samples at P = 6 and 621 at
+P = 8, or 156 beats. The
 lowest sample read is floor(B_k / P) - 1, which is never below zero because
 START is at least 1.5 samples, R is at least 1 and s moves by at most 1/P
 sample a symbol. A sector that reads a sample at or beyond 4B is decoded with

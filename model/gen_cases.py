@@ -282,8 +282,10 @@ def run_checks(phases):
             worst.append((rate, extra, expected, result.max_read + 1))
     check("minimum length formula", all(a == b for *_, a, b in worst),
           ", ".join(f"R {r} extra {e}: formula {a}, model {b}" for r, e, a, b in worst))
-    if phases == 8:
-        check("minimum length at R 1.2, extra 31", worst[-1][2] == 621,
+    # The specification's worked figures: 623 samples at P = 6, 621 at P = 8
+    stated = {6: 623, 8: 621}
+    if phases in stated:
+        check("minimum length at R 1.2, extra 31", worst[-1][2] == stated[phases],
               f"{worst[-1][2]} samples")
 
     settings = Settings.from_rate(1.2, 31, phases=phases)
@@ -329,7 +331,7 @@ def run_checks(phases):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--phases", type=int, default=8, choices=(6, 7, 8))
+    parser.add_argument("--phases", type=int, default=6, choices=(6, 7, 8))
     parser.add_argument("--out", type=Path,
                         default=Path(__file__).resolve().parent.parent / "tests" / "cases")
     parser.add_argument("--check", action="store_true",

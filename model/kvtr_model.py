@@ -464,17 +464,17 @@ def main():
     test.add_argument("--coefficient", nargs=3, type=int, action="append", default=[],
                       metavar=("Q", "T", "VALUE"), help="replace one coefficient of the P = 8 table")
     test.add_argument("--cases", default=Path(__file__).resolve().parent.parent / "tests" / "cases")
-    test.add_argument("--phases", type=int, default=8, help="P of the case folders")
+    test.add_argument("--phases", type=int, default=6, help="P of the case folders")
 
     trace = commands.add_parser("trace", help="write the per-symbol trace of one sector")
     trace.add_argument("case", help="case folder")
     trace.add_argument("sector", type=int, help="input sector number")
     trace.add_argument("output", help="trace file to write")
-    trace.add_argument("--phases", type=int, default=8)
+    trace.add_argument("--phases", type=int, default=6)
 
     verify = commands.add_parser("check", help="decode case folders and compare with their files")
     verify.add_argument("cases", nargs="+")
-    verify.add_argument("--phases", type=int, default=8)
+    verify.add_argument("--phases", type=int, default=6)
 
     args = parser.parse_args()
 

@@ -1,6 +1,6 @@
 // Kankakee-VTR joint timing-and-data Viterbi engine, top level
 module kvtr_engine #(
-  parameter int NUM_PHASES = 8
+  parameter int NUM_PHASES = 6
 ) (
   input  logic        clk,
   input  logic        cfg_clk,

@@ -4,7 +4,7 @@
 module kvtr_tb;
 
   // Engine constants
-  localparam int NUM_PHASES = 8;
+  localparam int NUM_PHASES = 6;
   localparam int BEATS_OUT = 64;
   localparam int BEATS_KEPT = 256;
   localparam int SECTOR_CYCLES_MAX = 560;
