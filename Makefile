@@ -19,7 +19,10 @@ export DESIGN BUILD WORK FLOW_HOME PDK_ROOT PLACE_DENSITY
 export SYNTH_NETLIST := $(BUILD)/synth.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
-.PHONY: all celllist srams synth floorplan place check-floorplan derate clean FORCE
+# A stage that fails leaves no output behind, so the next run repeats it.
+.DELETE_ON_ERROR:
+
+.PHONY: all celllist srams synth floorplan place check-floorplan listing early ci derate clean FORCE
 all: place
 
 # Content stamps
@@ -33,7 +36,7 @@ $(WORK)/stamp/celllist.sha: scripts/cell_list.py
 $(WORK)/stamp/srams.sha: scripts/sram_views.py
 $(WORK)/stamp/synth.sha: $(RTL_FILES) flow/synth.tcl
 $(WORK)/stamp/floorplan.sha: flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sdc/func.sdc
-$(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/sdc/func.sdc
+$(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
 
 # Restricted cell list
 celllist: $(WORK)/lib/dont_use.txt
@@ -45,6 +48,8 @@ $(WORK)/lib/dont_use.txt: $(WORK)/stamp/celllist.sha
 srams: $(WORK)/sram/done
 $(WORK)/sram/done: $(WORK)/stamp/srams.sha
 	python3 scripts/sram_views.py --macros $(SRAM_VIEWS) --out $(WORK)/sram $(SRAMS)
+	mkdir -p $(BUILD)/views
+	cp $(foreach sram,$(SRAMS),$(WORK)/sram/$(sram).lef) $(BUILD)/views/
 	touch $@
 
 # Macro derate against the standard cells' slow-to-typical ratio
@@ -78,6 +83,29 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(WORK)/stamp/place.sha
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb CHECK_SETUP=flow/setup.tcl RESET_SYNC_LIST=$(BUILD)/reset_sync.txt \
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Restricted cell list on the placed netlist
+listing: $(BUILD)/3_place.odb
+	@mkdir -p $(WORK)/reports
+	python3 scripts/cell_listing.py $(BUILD)/3_place.v --top $(DESIGN) \
+	  --lib $(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib --dont-use $(WORK)/lib/dont_use.txt \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --macro $(SRAMS) \
+	  > $(WORK)/reports/3_place_cells.txt || { cat $(WORK)/reports/3_place_cells.txt; exit 1; }
+	tail -2 $(WORK)/reports/3_place_cells.txt
+
+# Early sign-off: constraints and taps on the placed database
+early: $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff/early
+
+# Continuous integration
+SIGNOFF_JOBS ?= 8
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	python3 model/kvtr_model.py selftest
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) listing
 
 clean:
 	rm -rf $(BUILD) $(WORK)

@@ -1,20 +1,21 @@
-# Placement: scan flops, global placement, chains, repair and legal placement
+# Placement: scan flops, global placement, chains, scan enable tree, repair and legal placement
 source flow/setup.tcl
 read_db $build/2_floorplan.odb
-read_sdc flow/sdc/func.sdc
+read_constraints flow/sdc/func.sdc
 restrict_cells
 set_routing
 
 source flow/scan_swap.tcl
 
 # Global placement
-# The cells fill about a fifth of the free core, so a moderate target density keeps the
-# pipeline stages together without crowding the channels between macros.
+# The cells fill about a tenth of the core outside the macros, so a moderate target density
+# keeps the pipeline stages together without crowding the channels between macros.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 write_db $build/3_1_global_place.odb
 
 source flow/scan_stitch.tcl
+source flow/scan_enable.tcl
 
 # Repair
 estimate_parasitics -placement
@@ -27,7 +28,17 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Constraints and supplies on the final netlist
+global_connect
+check_constraints
+check_supplies
+
 estimate_parasitics -placement
 report_stage 3_place
+
+# Scan shift constraints on the same netlist
+read_constraints flow/sdc/shift.sdc
+check_constraints
+
 write_db $build/3_place.odb
 write_verilog $build/3_place.v

@@ -29,6 +29,53 @@ proc restrict_cells {} {
   set_dont_use [get_lib_cells -quiet $names]
 }
 
+# Constraints
+# OpenSTA only warns on a name that matches nothing, so the flow stops on those warnings.
+# scan_en stays free in implementation so that shift paths are timed and repaired too; the
+# sign-off modes hold it by case analysis.
+proc read_constraints {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set log [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\] .*(not found|no valid objects).*$} $log]
+  if {[llength $unmatched]} {
+    utl::error FLW 30 "$file: [llength $unmatched] names or lists match nothing, first: [lindex $unmatched 0]"
+  }
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+    utl::error FLW 31 "check_setup found unconstrained endpoints, unclocked registers or loops"
+  }
+}
+
+# Supplies
+# Every supply pin of a cell or macro must be on its own net, and each net's grid must hang
+# together and reach every placed cell.
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set want [expr {$type eq "POWER" ? "VPWR" : "VGND"}]
+      if {$net eq "NULL" || [$net getName] ne $want} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 32 "[llength $open] supply pins off VPWR and VGND, first: [lrange $open 0 4]"
+  }
+  check_power_grid -net VPWR
+  check_power_grid -net VGND
+}
+
 # Parasitics estimate and routing layers
 proc set_routing {} {
   global platform

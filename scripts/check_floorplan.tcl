@@ -12,7 +12,7 @@ proc verdict {name ok detail} {
 }
 
 proc um {value} {
-  return [ord::dbu_to_microns $value]
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
 read_db $::env(CHECK_ODB)
@@ -79,14 +79,39 @@ proc face_of {inst pattern} {
   return [lsort -unique $faces]
 }
 
-set macros [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    regexp {(u_(sb|sv|ro)\d*)} [$inst getName] -> unit
-    dict set macros $unit $inst
+# Survivor macros: ceil(6P/8), from the top module's NUM_PHASES unless CHECK_PHASES gives P
+if {[info exists ::env(CHECK_PHASES)]} {
+  set phases $::env(CHECK_PHASES)
+} else {
+  set fp [open rtl/kvtr_engine.sv]
+  set found [regexp {parameter\s+int\s+NUM_PHASES\s*=\s*(\d+)} [read $fp] -> phases]
+  close $fp
+  if {!$found} {
+    error "no NUM_PHASES default in rtl/kvtr_engine.sv"
   }
 }
-verdict macros [expr {[dict size $macros] == 9}] "[dict size $macros] macros: [lsort [dict keys $macros]]"
+set survivor_count [expr {(6 * $phases + 7) / 8}]
+set survivors {}
+for {set index 0} {$index < $survivor_count} {incr index} {
+  lappend survivors u_sv$index
+}
+set top_row [lrange $survivors 0 [expr {($survivor_count + 1) / 2 - 1}]]
+set bottom_row [lrange $survivors [expr {($survivor_count + 1) / 2}] end]
+
+set macros [dict create]
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    if {[regexp {(^|\.)(u_(sb|sv|ro)\d*)\.u_mem$} [$inst getName] -> _ unit]} {
+      dict set macros $unit $inst
+    } else {
+      lappend unnamed [$inst getName]
+    }
+  }
+}
+set expected_units [lsort [concat u_sb0 u_sb1 u_ro $survivors]]
+verdict macros [expr {[lsort [dict keys $macros]] eq $expected_units && ![llength $unnamed]}] \
+  "[dict size $macros] macros: [lsort [dict keys $macros]][expr {[llength $unnamed] ? ", unexpected $unnamed" : ""}] (P = $phases wants $expected_units)"
 
 # Keep-outs: 40 um from the core edge on every face with pins
 set worst 1e9
@@ -127,7 +152,13 @@ foreach first $units {
 verdict macro_spacing [expr {$worst >= 60.0}] [format "closest pair %s, %.1f um apart, at least 60" $offender $worst]
 
 # Orientations and faces
-set expected {u_sb0 R0 u_sb1 MX u_sv0 R0 u_sv1 R0 u_sv2 R0 u_sv3 MX u_sv4 MX u_sv5 MX u_ro R0}
+set expected [dict create u_sb0 R0 u_sb1 MX u_ro R0]
+foreach unit $top_row {
+  dict set expected $unit R0
+}
+foreach unit $bottom_row {
+  dict set expected $unit MX
+}
 set wrong {}
 dict for {unit orient} $expected {
   if {![dict exists $macros $unit] || [[dict get $macros $unit] getOrient] ne $orient} {
@@ -143,10 +174,12 @@ set read_ok [expr {[face_of $sb0 {^dout1}] eq "N" && [face_of $sb1 {^dout1}] eq 
 verdict read_faces $read_ok [format "u_sb0 reads %s, u_sb1 reads %s, %.1f um apart (about 150)" \
   [face_of $sb0 {^dout1}] [face_of $sb1 {^dout1}] $channel]
 set write_faces {}
-foreach unit {u_sv0 u_sv1 u_sv2 u_sv3 u_sv4 u_sv5} {
-  lappend write_faces [face_of [dict get $macros $unit] {^din0}]
+set wanted {}
+foreach unit $survivors {
+  lappend write_faces [expr {[dict exists $macros $unit] ? [face_of [dict get $macros $unit] {^din0}] : "missing"}]
+  lappend wanted [expr {$unit in $top_row ? "S" : "N"}]
 }
-verdict write_faces [expr {$write_faces eq "S S S N N N"}] "survivor write faces $write_faces (top row down, bottom row up)"
+verdict write_faces [expr {$write_faces eq $wanted}] "survivor write faces $write_faces (top row down, bottom row up)"
 
 # Pin sides
 proc side {bterm} {
@@ -171,18 +204,23 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? "wrong: [lrange $wrong 0 9]" : "smp_* west, dec_* east, the rest south"}]
 
-# Clock pins under the u_sv4 to u_sv5 gap
-set gap_x0 [[[dict get $macros u_sv4] getBBox] xMax]
-set gap_x1 [[[dict get $macros u_sv5] getBBox] xMin]
+# Clock pins under the gap in the middle of the bottom survivor row, near the core's centre
+set west [lindex $bottom_row [expr {([llength $bottom_row] + 1) / 2 - 1}]]
+set east [lindex $bottom_row [expr {([llength $bottom_row] + 1) / 2}]]
+set gap_x0 [[[dict get $macros $west] getBBox] xMax]
+set gap_x1 [[[dict get $macros $east] getBBox] xMin]
+set core_centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set off_centre [expr {abs(($gap_x0 + $gap_x1) / 2.0 - $core_centre)}]
 set placed {}
-set inside 1
+set inside [expr {$gap_x1 > $gap_x0 && $off_centre <= 0.05 * [$core dx]}]
 foreach name {clk cfg_clk} {
   set box [[$block findBTerm $name] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set inside [expr {$inside && $x > $gap_x0 && $x < $gap_x1 && [side [$block findBTerm $name]] eq "S"}]
   lappend placed [format "%s %.1f" $name [um $x]]
 }
-verdict clock_pins $inside [format "%s, gap %.1f to %.1f um" [join $placed ", "] [um $gap_x0] [um $gap_x1]]
+verdict clock_pins $inside [format "%s, %s to %s gap %.1f to %.1f um, %.1f um from the core's centre (at most %.1f)" \
+  [join $placed ", "] $west $east [um $gap_x0] [um $gap_x1] [um $off_centre] [um [expr {0.05 * [$core dx]}]]]
 
 # Scan chains, traced from scan_in to scan_out
 # Buffers that repair put on a scan net are followed through.
@@ -207,6 +245,24 @@ proc reach {net} {
     lappend ports [$bterm getName]
   }
   return [list $flops $ports]
+}
+
+proc fed_by_synchronizer {iterm prefix depth} {
+  set net [$iterm getNet]
+  set source [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$source eq "NULL" || $depth == 0} {
+    return 0
+  }
+  set inst [$source getInst]
+  if {[regexp {__s?df} [[$inst getMaster] getName]]} {
+    return [expr {[string first "$prefix." [$inst getName]] == 0}]
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [fed_by_synchronizer $input $prefix [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set fp [open $::env(RESET_SYNC_LIST)]
@@ -235,15 +291,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set length "broken"
   }
   lappend lengths $length
-  # A synchronizer's first stage is its flop whose D comes from no flop of the same synchronizer.
+  # A synchronizer's first stage is its flop with no flop of the same synchronizer in the
+  # fan-in of D. Gates are traced back a few levels, because the flat netlist names them apart.
   if {$last ne ""} {
     foreach prefix $synchronizers {
-      if {[string first "$prefix." [$last getName]] != 0} {
-        continue
-      }
-      set source [[[$last findITerm D] getNet] getFirstOutput]
-      set source_inst [expr {$source eq "NULL" ? "" : [[$source getInst] getName]}]
-      if {[string first "$prefix." $source_inst] != 0} {
+      if {[string first "$prefix." [$last getName]] == 0 && ![fed_by_synchronizer [$last findITerm D] $prefix 4]} {
         lappend bad_ends [$last getName]
       }
     }

@@ -26,8 +26,8 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/kvtr_engine/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
-name = ["u_sb*.u_mem/addr*", "u_sb*.u_mem/wmask0*", "u_ro.u_mem/addr*", "u_ro.u_mem/wmask0*", "u_sv*.u_mem/addr*", "u_sv*.u_mem/wmask0*"]
-reason = "the macros' typical view sets a 0.04 ns transition limit on address and mask pins that no sky130 cell meets; the constraints hold these pins to 0.2 ns"
+name = ["u_sb0.u_mem/addr*", "u_sb0.u_mem/wmask0*", "u_sb1.u_mem/addr*", "u_sb1.u_mem/wmask0*", "u_ro.u_mem/addr*", "u_ro.u_mem/wmask0*", "u_sv0.u_mem/addr*", "u_sv0.u_mem/wmask0*", "u_sv1.u_mem/addr*", "u_sv1.u_mem/wmask0*", "u_sv2.u_mem/addr*", "u_sv2.u_mem/wmask0*", "u_sv3.u_mem/addr*", "u_sv3.u_mem/wmask0*", "u_sv4.u_mem/addr*", "u_sv4.u_mem/wmask0*"]
+reason = "the macros' typical view sets a 0.04 ns transition limit on address and mask pins that no sky130 cell meets; the constraints hold these pins to 0.5 ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -40,8 +40,9 @@ set_timing_derate -late -cell_check 1.98 [get_lib_cells */sky130_sram_1kbyte_1rw
 set_timing_derate -late -cell_check 1.98 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+# A check that shrinks only helps, so the early checks are raised by the same 10% instead.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 
 # Slew limit
 # The SRAMs' Liberty limits their address and mask pins to 0.04 ns, which no cell meets and
