@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "flow/sdc/func.sdc",
-      "flow/sdc/shift.sdc"
+      "flow/sdc/func.sdc"
     ]
   },
   "goal": {

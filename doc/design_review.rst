@@ -25,15 +25,15 @@ First review
      - high
      - Traceback starts only with a free reorder slot, and each survivor half
        keeps its own end state, so the forward pass stalls instead.
-     - bench run ``backpressure`` (``dec_ready`` low for six sector times,
-       checked bit-exact)
+     - bench run ``test=backpressure`` (``dec_ready`` low for six sector
+       times, checked bit-exact): passes
    * - R2
      - Back-to-back sectors with the metric shift changed between them. The
        last symbols of one sector would take the next sector's shift.
      - medium
      - Settings are captured with the sector's first beat and travel with the
        first-symbol flag. Each stage takes its copy when the flag reaches it.
-     - bench run ``settings``
+     - bench run ``test=settings``: passes
    * - R3
      - ``cfg_rst_n`` falls just before the edge at which a sector takes its
        settings, so asynchronous clears give it a mix of old and default
@@ -41,8 +41,9 @@ First review
      - medium
      - The registers that the core reads are cleared synchronously, after the
        synchronizer, on one edge.
-     - bench run ``cfgreset`` (reset in each cycle around a sector start) and
-       the register structure in the synthesized netlist
+     - bench run ``test=cfg_reset`` (reset in each cycle around a sector
+       start): passes. The register structure in the synthesized netlist is
+       not checked yet.
    * - R4
      - Windows reach before sample 0 or past the sector's last sample and read
        stale words.
@@ -50,35 +51,39 @@ First review
      - A start offset of at least one sample, a stated minimum length, zeros
        past the end with ``STATUS.SHORT``, and writing stopped after 256 beats
        with ``STATUS.LONG``.
-     - bench runs ``ratio`` and ``markers``
+     - bench runs ``test=ratio`` and ``test=markers``: pass
    * - R5
      - Port registers on the always-on branch and behind two gates lie 0.4 ns
        from their clock's mean arrival, outside sign-off's window.
      - medium
      - Port registers are held within 0.2 ns of their clock's mean at every
        corner, as a skew group of their own.
-     - skew script and the sign-off clocks check, after the clock tree
+     - skew script and the sign-off clocks check, after the clock tree: not
+       run yet
    * - R6
      - The window register cannot sit at both sample-buffer read faces when
        they are 875 um apart.
      - low
      - The two macros face each other about 150 um apart near mid-height, and
        the window register between them captures both.
-     - placed slow-corner timing of the read-data to window paths
+     - placed slow-corner timing of the read-data to window paths: met with
+       +3.4 ns at P = 8 (run 1), on the macros' typical view
    * - R7
      - ``addr1[7:4]`` of the 32x256 macro are on the south face, beside the
        write port.
      - low
      - The pin-face check reads faces from the LEF, and the halos keep that
        face routable.
-     - floorplan check in CI, global route at those faces
+     - floorplan check in CI: passes. Global route not run yet.
    * - R8
      - The clock pins stood under a survivor macro, so the root would detour
        about 250 um.
      - low
-     - The clock pins stand under the gap between ``u_sv4`` and ``u_sv5``,
-       placed from the macros' positions.
-     - floorplan check in CI, insertion delay after the clock tree
+     - The clock pins stand under the gap between the two survivor macros of
+       the bottom row (``u_sv3`` and ``u_sv4`` at P = 6), placed from the
+       macros' positions.
+     - floorplan check in CI (clock pins inside the gap): passes. Insertion
+       delay not measured yet.
 
 Second review
 -------------
@@ -101,8 +106,12 @@ Second review
      - The ring is centred on the best path by a window shift that moves one
        step at a time, so labels P-1 and 0 of live paths stay 1/P sample
        apart. Only paths far from the best can jump by a sample.
-     - model check on the ``drift`` case (bits decode correctly, and a model
-       with the shift forced to zero slips), bench run ``drift``
+     - model check on the ``drift`` case: the sectors decode to their bits,
+       while a model with the shift held still slips (159 bit errors). Bench
+       run ``test=drift`` checks the RTL bit-exact: passes. Still open: at
+       R = 1.0 a true start 7/16 sample or more from the programmed one sits
+       on the window's edge before the shift can move, and such a sector can
+       come out a symbol late.
    * - S2
      - The core reset alone falls between clock edges while ``dec_valid`` is
        high, so the downstream logic sees the handshake change mid-cycle. A
@@ -112,21 +121,25 @@ Second review
      - Handshakes are cleared on clock edges from the synchronizer, and the
        logic behind them one cycle later. The minimum reset length covers
        this sequence.
-     - bench runs ``corereset``, ``bothresets`` and ``cfgreset``
+     - bench runs ``test=core_reset``, ``test=both_resets`` and
+       ``test=cfg_reset``, which check that no handshake changes except on a
+       clock edge and none accepts a transfer in reset: pass
    * - S3
      - A 10% derate on the macros' typical view does not cover the slow
        corner, where sky130 logic is well over 1.5 times slower.
      - medium
      - The constraints derate the macros late by 1.10 times the measured
        slow-to-typical ratio of the standard cells.
-     - placed and signed-off slow-corner timing of every macro read path
+     - the constraints derate the macros late by 1.98 (1.10 times the
+       measured ratio of 1.79), checked by a script against the Liberty
+       files. Placed timing includes it. Sign-off timing not run yet.
    * - S4
      - A settings update needs several register writes, and a sector that
        starts between them decodes with a combination nobody programmed.
      - medium
      - Writes go to a staging bank, and a ``COMMIT`` write copies all of it to
        the active registers on one edge.
-     - bench runs ``registers`` and ``settings``
+     - bench runs ``test=registers`` and ``test=settings``: pass
    * - S5
      - After a core reset in mid-sector, the rest of the sector arrives
        without ``smp_first`` and could be decoded as a short sector of wrong
@@ -134,4 +147,5 @@ Second review
      - medium
      - After a core reset, beats are discarded until one with ``smp_first``,
        and they give no output (``STATUS.STRAY``).
-     - bench run ``corereset``
+     - bench run ``test=core_reset`` (the rest of a cut sector is sent
+       without ``smp_first`` and must give no output): passes

@@ -371,7 +371,7 @@ Memories
      - samples, one sector each, ping-pong
      - sample stream
      - window
-   * - ``u_sv0`` to ``u_sv5``
+   * - ``u_sv0`` to ``u_sv4``
      - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
      - decisions, bits 8m+7:8m in ``u_sv``\ m, address 512h + k
      - forward pass
@@ -515,16 +515,16 @@ power grid on met4 and met5. Data flows from west to east.
     W |  window   |  interp -> rotate -> BMU -> ACS ring           | tb  | E
       |  u_sb0 R0 |                                -> decisions    | out |
       |  input    |  ......... read channel, traceback capture ... |     |
-      |  logic    |  u_sv3     u_sv4     u_sv5  (write faces up)   |     |
+      |  logic    |       u_sv3       u_sv4  (write faces up)     |     |
     S +---------------------------------------------------------------+
-         axi_*, resets, scan            clk, cfg_clk (u_sv4 to u_sv5 gap)
+         axi_*, resets, scan            clk, cfg_clk (u_sv3 to u_sv4 gap)
 
 The sample-buffer macros stand near mid-height at the west, their read faces
 (north face of the macro, mirrored for ``u_sb1``) toward each other about
 150 um apart, so both feed the window register in the channel between them.
 Each read data pin is buffered there. Their write faces look north and south
-into room for the input logic. The survivor macros stand in two rows of three
-with their write faces toward the central band that holds the interpolators,
+into room for the input logic. The survivor macros stand in two rows, three
+on top and two below, with their write faces toward the central band that holds the interpolators,
 the branch-metric unit and the ACS array, and their read faces toward channels
 along the core's top and bottom edges, where the traceback's capture registers
 sit. Traceback, the reorder macro and the decision stream take the east end.
@@ -535,11 +535,17 @@ The 32x256 macro has ``addr1[7:4]`` of its read port on the south face beside
 the write port, so the halo and channel scripts keep that face routable for
 ``u_sb0``, ``u_sb1`` and ``u_ro``. Every macro keeps at least 40 um to the
 core edge on faces with pins and 60 um to other macros. The clock pins stand
-on the south edge under the gap between ``u_sv4`` and ``u_sv5``, computed from
-the placed macros, so the root climbs straight into the central band.
+on the south edge under the gap between ``u_sv3`` and ``u_sv4``, which is
+centred on the core, computed from the placed macros, so the root climbs
+straight into the central band.
 
 Sizes
 ~~~~~
+
+The plan expected about 31,000 cells after synthesis at P = 8. Synthesis with
+the fast adders and the delay mapping that timing needs gave 58,567 cells at
+P = 8 and 43,542 at P = 6, so P is set to 6, the accepted value nearest to the
+planned 37,000 instances. The count still stays about a third above the plan.
 
 .. list-table::
    :header-rows: 1
@@ -550,20 +556,22 @@ Sizes
    * - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (3)
      - 479.78 um x 397.50 um
      - 0.572 mm2
-   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (6)
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (5 at P = 6)
      - 455.30 um x 446.46 um
-     - 1.220 mm2
-   * - standard cells, planned
-     - about 31,000 cells after synthesis
-     - about 0.40 mm2
+     - 1.016 mm2
+   * - standard cells after synthesis (P = 6)
+     - 43,542 cells
+     - 0.244 mm2
+   * - scan flip-flops over plain ones (1,914)
+     - 6.26 um2 each
+     - 0.012 mm2
 
 Utilization counts standard cells and macros over the core, as OpenROAD's
-``initialize_floorplan`` does. At 45% the planned 2.19 mm2 needs a core of
-about 4.9 mm2, which at 1.6 to 1 is 2,800 um by 1,750 um. Two survivor rows of
-446 um, two 40 um edge channels and the central band leave about 780 um of
-height for the band. Along the width the sample buffers (480 um), three
-survivor macros with two 60 um gaps (1,486 um) and the reorder macro (480 um)
-leave about 350 um for the channels beside them.
+``initialize_floorplan`` does. At 45% the 1.844 mm2 need a core of 4.10 mm2,
+which at 1.6 to 1 is 2,567 um by 1,597 um, inside a die of 2,587 um by
+1,617 um. Two survivor rows of 446 um and two 40 um edge channels leave about
+620 um of height for the central band. Survivor decisions take 6P = 36 bits,
+so ``u_sv4`` uses four of its eight bits.
 
 Timing budget
 -------------

@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(ss, 1.60 V, 100 C) with 5% derates and 0.4 ns uncertainty, on ideal clocks
+and placement parasitics until the clock tree is built. Hold is at the fast
+corner. Cell area is OpenROAD's design area less the macros, after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - P
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - 1
+     - 8
+     - placement
+     - +1.154
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.446
+     - :doc:`r01_first_placement_p8`
+   * - 2
+     - 8
+     - placement (standard mapping trial)
+     - -2.994
+     - -317.8
+     - not run
+     - not run
+     - not run
+     - 0.370
+     - :doc:`r02_area_mapping_trial`
+   * - 3
+     - 6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.244 (synthesis)
+     - :doc:`r03_phase_count`
+   * - 4a
+     - 6
+     - placement
+     - -7.538
+     - -4,043
+     - not run
+     - not run
+     - not run
+     -
+     - :doc:`r04_placement_p6`
+   * - 4b
+     - 6
+     - placement
+     - +0.274
+     - 0
+     - +0.033
+     - not run
+     - not run
+     - 0.351
+     - :doc:`r04_placement_p6`
