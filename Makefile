@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all celllist srams synth floorplan place check-floorplan listing early ci derate clean FORCE
+.PHONY: all celllist srams synth floorplan place check-floorplan listing gated-share early ci derate clean FORCE
 all: place
 
 # Content stamps
@@ -93,6 +93,10 @@ listing: $(BUILD)/3_place.odb
 	  > $(WORK)/reports/3_place_cells.txt || { cat $(WORK)/reports/3_place_cells.txt; exit 1; }
 	tail -2 $(WORK)/reports/3_place_cells.txt
 
+# Flip-flops behind a clock gate
+gated-share: $(BUILD)/3_place.odb
+	GATED_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/gated_share.tcl
+
 # Early sign-off: constraints and taps on the placed database
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff/early
@@ -106,6 +110,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) early
 	$(MAKE) listing
+	$(MAKE) gated-share
 
 clean:
 	rm -rf $(BUILD) $(WORK)

@@ -61,7 +61,10 @@ timing.
 
 ``signoff run --early`` on the placed database passes lock, constrained,
 exceptions, sdc and placement (taps judged on all 50,298 cells). The cell
-listing of the placed netlist finds no instance outside the cell list.
+listing of the placed netlist finds no instance outside the cell list, and
+1,882 of the 1,914 flip-flops (98.3%) are clocked through a clock gate. The
+32 others are the two reset synchronizers, the sample input's front and the
+AXI4-Lite handshakes, which stay clocked in idle.
 
 Not run: clock tree, hold repair, routing, the shift mode's timing. The
 placed timing uses ideal clocks and placement parasitics. The ``dec_valid``

@@ -24,7 +24,7 @@ RTL figures come from commit e3ec68c.
 | Throughput | at most 560 cycles a sector | 520 cycles | bench `test=workload` |
 | Phase offsets | 6 to 8, nearest to 37,000 instances | P = 6: 43,542 cells after synthesis | run 3 |
 | Placed instances | about 37,000 | 50,306 without taps (81,882 with them) | run 4b |
-| Flip-flops behind clock gates | at least 92% | 98.6% of 2,215 (generic synthesis at P = 8) | RTL integration |
+| Flip-flops behind clock gates | at least 92% | 98.3% of 1,914 (`make gated-share`) | run 4b (placed netlist) |
 | Scan | eight balanced chains | 8 chains of 239 and 240 flip-flops | run 4b |
 | Outline | 1.6:1, 45% starting utilization | 2,587 um x 1,617 um die; 44.8% at floorplan, 47.4% placed | run 4b |
 | Cell list | no excluded instance | 0 instances outside the list | run 4b (placed netlist) |
@@ -55,6 +55,7 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/kvtr_engine/` |
 | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, clock pins, chains, routing layers |
 | `make early` | `signoff run --early` on the placed database |
+| `make gated-share`, `make listing` | the clock-gated share of flip-flops and the cell listing of the placed netlist |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
@@ -66,7 +67,8 @@ and cases; the full-size RTL; the testbench with twelve runs; constraints for
 both modes; the cell-list filter; the flow through placement with scan.
 
 Open: clock tree, routing, GDS, a whole sign-off run in both modes, the
-project's own power, skew, scan-shift and four-state scripts, and hold. The
+project's own power, skew, scan-shift and four-state scripts, and hold. Of
+those scripts, the clock-gated share and the cell listing exist and run in CI. The
 instance count stays above the planned 37,000 at the smallest accepted P.
 Known limits of the algorithm and of the tests are listed in
 `doc/design_review.rst` and `runs/`.
