@@ -51,7 +51,7 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks; the model's self-test; synthesis, floorplan and placement; the floorplan and scan check; `signoff run --early` on the placed database; the cell listing |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks; the model's self-test; synthesis, floorplan and placement; the floorplan and scan check; `signoff run --early` on the placed database; the cell listing; the clock-gated share |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/kvtr_engine/` |
 | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, clock pins, chains, routing layers |
 | `make early` | `signoff run --early` on the placed database |
