@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all celllist srams synth floorplan place check-floorplan listing gated-share early ci derate clean FORCE
+.PHONY: all celllist srams synth floorplan place cts check-floorplan listing gated-share clock-skew early ci derate clean FORCE
 all: place
 
 # Content stamps
@@ -37,6 +37,7 @@ $(WORK)/stamp/srams.sha: scripts/sram_views.py
 $(WORK)/stamp/synth.sha: $(RTL_FILES) flow/synth.tcl
 $(WORK)/stamp/floorplan.sha: flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sdc/func.sdc
 $(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
+$(WORK)/stamp/cts.sha: flow/setup.tcl flow/cts.tcl flow/sdc/func.sdc
 
 # Restricted cell list
 celllist: $(WORK)/lib/dont_use.txt
@@ -78,6 +79,22 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(WORK)/stamp/place.sha
 	$(OPENROAD) -log $(WORK)/logs/3_place.log flow/place.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl \
 	  > $(WORK)/logs/3_place_image.log 2>&1
+
+# Clock trees, branch balancing and post-tree repair
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(WORK)/stamp/cts.sha
+	$(OPENROAD) -log $(WORK)/logs/4_cts.log flow/cts.tcl
+
+# Clock skew over both clocks and port registers, at each corner
+SKEW_ODB ?= $(BUILD)/4_cts.odb
+clock-skew: $(SKEW_ODB)
+	@mkdir -p $(WORK)/logs
+	@for corner in slow fast; do \
+	  SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner $(OPENROAD) scripts/clock_skew.tcl \
+	    > $(WORK)/logs/clock_skew_$$corner.log 2>&1; status=$$?; \
+	  cat $(WORK)/logs/clock_skew_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(BUILD)/3_place.odb

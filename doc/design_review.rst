@@ -58,8 +58,9 @@ First review
      - medium
      - Port registers are held within 0.2 ns of their clock's mean at every
        corner, as a skew group of their own.
-     - skew script and the sign-off clocks check, after the clock tree: not
-       run yet
+     - skew script after the clock tree: port registers within 0.168 ns
+       (slow) and 0.072 ns (fast) of their clock's mean, on placement
+       parasitics (run 5). The sign-off clocks check is not run yet.
    * - R6
      - The window register cannot sit at both sample-buffer read faces when
        they are 875 um apart.
@@ -82,8 +83,8 @@ First review
      - The clock pins stand under the gap between the two survivor macros of
        the bottom row (``u_sv3`` and ``u_sv4`` at P = 6), placed from the
        macros' positions.
-     - floorplan check in CI (clock pins inside the gap): passes. Insertion
-       delay not measured yet.
+     - floorplan check in CI (clock pins inside the gap): passes. Mean
+       insertion delay after the tree is 5.94 ns at the slow corner (run 5).
 
 Second review
 -------------

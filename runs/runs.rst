@@ -69,3 +69,13 @@ corner. Cell area is OpenROAD's design area less the macros, after placement.
      - not run
      - 0.351
      - :doc:`r04_placement_p6`
+   * - 5
+     - 6
+     - clock tree
+     - +0.011
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - 0.363
+     - :doc:`r05_clock_tree`

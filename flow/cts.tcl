@@ -1,0 +1,339 @@
+# Clock trees, branch balancing and timing repair
+set start [clock seconds]
+source flow/setup.tcl
+read_db $build/3_place.odb
+read_constraints flow/sdc/func.sdc
+restrict_cells
+set_routing
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+
+# Clock gates
+# Every gate drives the root buffer of its own subtree. The wrapper's drive-1 root gate gave
+# 1.2 ns of slew there at the slow corner, so every gate is raised to drive 4.
+set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
+    $inst swapMaster $strong_gate
+  }
+}
+detailed_placement
+
+# Trees
+# The builder's own latency balancing treats the clock gates like macros. It put 124 delay
+# buffers ahead of the always-on registers and left them about 1 ns behind the gated ones, so
+# it is off and the branches are balanced below. Each SRAM clock pin is the only load of its own port gate, so the macros
+# already hang on the register tree through their gates.
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay
+
+# SRAM clock pins
+# The builder leaves a net with one sink as it is, so each macro's gate drove its clock pin
+# over a long wire, with up to 0.68 ns of slew at the slow corner. A buffer at the pin keeps
+# that edge sharp.
+set macro_buffers 0
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {clk0 clk1} {
+    set box [[$inst findITerm $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins [$inst getName]/$name] \
+      -buffer_name clkmacro_$macro_buffers -net_name clkmacro_$macro_buffers -location [list $x $y]
+    incr macro_buffers
+  }
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Branches
+# A branch is a group of flip-flops below one clock gate, or directly below a clock port, that
+# hang from one tap. The tap is the highest net that leads to them alone, where delay can be
+# added without moving any other sink. The root gate's registers share the upper levels of
+# the core tree with the other gates, so they form several branches.
+proc is_clock_gate {inst} {
+  string match "*dlclkp*" [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Nets from a sink up to its gate or port, and the name of that gate or port
+proc clock_path {iterm} {
+  set nets {}
+  while {1} {
+    set net [$iterm getNet]
+    lappend nets $net
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [list [$net getName] $nets]
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return [list [$inst getName] $nets]
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+proc find_branches {} {
+  global block
+  set flops {}
+  set cones {}
+  set paths {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach name {clk0 clk1} {
+        lassign [clock_path [$inst findITerm $name]] root nets
+        foreach net $nets {
+          dict set cones $net macro 1
+        }
+      }
+    } elseif {[is_clock_gate $inst]} {
+      lassign [clock_path [$inst findITerm CLK]] root nets
+      foreach net $nets {
+        dict set cones $net "gate [$inst getName]" 1
+      }
+    } elseif {[$master isSequential]} {
+      set iterm [$inst findITerm CLK]
+      lassign [clock_path $iterm] root nets
+      dict lappend flops $root [$inst getName]
+      dict lappend paths $root $nets
+      foreach net $nets {
+        dict set cones $net $root 1
+      }
+    }
+  }
+
+  set branches {}
+  set shared {}
+  dict for {root path_list} $paths {
+    foreach nets $path_list name [dict get $flops $root] {
+      set tap ""
+      foreach net $nets {
+        if {[dict keys [dict get $cones $net]] ne [list $root]} {
+          break
+        }
+        set tap $net
+      }
+      if {$tap eq ""} {
+        dict lappend shared $root $name
+      } else {
+        dict lappend branches [$tap getName] $name
+      }
+    }
+  }
+  return [list $branches $shared]
+}
+
+# Mean late arrival of a branch, which with both corners loaded is the slow corner's
+proc branch_arrival {names} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+  }
+  expr {$total / [llength $names]}
+}
+
+# Delay cells that make up a shortfall at the slow corner, from their delay there into one
+# nearby load, rounded up so that a branch does not overshoot
+proc delay_cells {shortfall} {
+  set cells {}
+  foreach {cell delay} {clkdlybuf4s50_1 0.90 clkdlybuf4s25_1 0.55 clkdlybuf4s15_1 0.40 clkbuf_2 0.24 clkbuf_1 0.16} {
+    while {$shortfall >= $delay} {
+      lappend cells sky130_fd_sc_hd__$cell
+      set shortfall [expr {$shortfall - $delay}]
+    }
+  }
+  return $cells
+}
+
+# The cell goes beside the loads, so it drives a short wire. A branch below a clock gate is
+# delayed ahead of the gate, so that the gate's enable check moves with its registers, and a
+# tap with several loads at the input of its driver, to keep the loads on their own buffer.
+proc add_delay {net cell} {
+  global block
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver ne "" && [is_clock_gate [$driver getInst]]} {
+    set loads [list [[$driver getInst] findITerm CLK]]
+  } elseif {$driver ne "" && [llength $loads] > 1} {
+    set loads [list [[$driver getInst] findITerm A]]
+  }
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x / double([llength $loads])}]
+    set y [expr {$y + $load_y / double([llength $loads])}]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set micron [$block getDbUnitsPerMicron]
+  incr ::delay_count
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkdelay_$::delay_count \
+    -net_name clkdelay_$::delay_count -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
+}
+
+# Clock port above a net, through buffers and gates
+proc clock_port {net} {
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set input [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  $net getName
+}
+
+# Balancing
+# Every branch of both clocks is brought up to the latest one, first by a common chain on the
+# port of a clock whose branches are all early, then by a chain at each branch's tap. The
+# configuration tree is about a tenth of the core tree, so most of its latency is such a chain.
+set delay_count 0
+lassign [find_branches] branches shared
+
+# Registers that share a leaf net with clock gates get a buffer of their own, which makes a tap.
+set split 0
+dict for {root names} $shared {
+  set by_net {}
+  foreach name $names {
+    dict lappend by_net [[[$block findInst $name] findITerm CLK] getNet] [get_pins $name/CLK]
+  }
+  dict for {net pins} $by_net {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+      -buffer_name clkbranch_$split -net_name clkbranch_$split
+    incr split
+  }
+}
+if {$split} {
+  estimate_parasitics -placement
+  lassign [find_branches] branches shared
+}
+set ports {}
+foreach tap [dict keys $branches] {
+  dict lappend ports [clock_port [$block findNet $tap]] $tap
+}
+
+for {set round 1} {$round <= 12} {incr round} {
+  set arrivals {}
+  dict for {tap names} $branches {
+    dict set arrivals $tap [branch_arrival $names]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added 0
+
+  set held {}
+  dict for {port taps} $ports {
+    set latest [tcl::mathfunc::max {*}[lmap tap $taps {dict get $arrivals $tap}]]
+    set cells [delay_cells [expr {$target - $latest}]]
+    if {[llength $cells]} {
+      foreach cell $cells {
+        add_delay [$block findNet $port] $cell
+      }
+      lappend held {*}$taps
+      incr added
+    }
+  }
+
+  dict for {tap names} $branches {
+    set cells [delay_cells [expr {$target - [dict get $arrivals $tap]}]]
+    if {$tap in $held || ![llength $cells]} {
+      continue
+    }
+    foreach cell $cells {
+      add_delay [$block findNet $tap] $cell
+    }
+    incr added
+  }
+
+  puts [format "balancing round %d: latest branch %.3f ns, earliest %.3f ns, %d chains extended" \
+    $round $target [tcl::mathfunc::min {*}[dict values $arrivals]] $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Data nets
+# Larger clock gates and the moved registers leave a few enable and scan-enable nets over the
+# slew and capacitance limits.
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
+# Timing with the trees
+# Port budgets count from the registers' mean arrival, so the constraints are read again once
+# the trees are balanced.
+set ::clock_tree_built 1
+read_constraints flow/sdc/func.sdc
+estimate_parasitics -placement
+
+# Repair
+# Setup is repaired at the slow corner with scan_en held low, as in functional use. Free, it
+# reaches the root clock gate, which stands ahead of every delay chain at about 1.5 ns of
+# latency, and misses by 3.7 ns against a budget that counts from the registers' mean arrival. Hold is
+# repaired at the fast corner with scan_en free again, so that shift paths are repaired too,
+# and with 50 ps of margin beyond the constraints' uncertainty for extracted wires.
+set_case_analysis 0 [get_ports scan_en]
+puts [format "before setup repair: wns %.3f tns %.3f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_checks -path_delay max -corner slow -group_path_count 20 -format end
+repair_timing -setup -setup_margin 0.0
+
+unset_case_analysis [get_ports scan_en]
+puts [format "before hold repair: wns %.3f tns %.3f" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_checks -path_delay min -corner fast -group_path_count 20 -format end
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+global_connect
+check_constraints
+
+# Report
+# Setup and hold are reported as in functional use, with scan_en held low, and hold once more
+# with it free.
+estimate_parasitics -placement
+set hold_free [sta::worst_slack -min]
+set_case_analysis 0 [get_ports scan_en]
+report_stage 4_cts
+set report $work/reports/4_cts.txt
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner -digits 3 >> $report
+}
+set arrivals {}
+dict for {tap names} $branches {
+  dict set arrivals $tap [branch_arrival $names]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+set channel [open $report a]
+foreach line [list \
+    [format "hold worst slack with scan_en free %.3f" $hold_free] \
+    [format "branch means at the slow corner (late): %.3f to %.3f ns over %d branches, %d delay cells" \
+      $earliest $latest [dict size $arrivals] $delay_count] \
+    [format "run time %d s" [expr {[clock seconds] - $start}]]] {
+  puts $line
+  puts $channel $line
+}
+close $channel
+
+write_db $build/4_cts.odb
