@@ -66,12 +66,13 @@ CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 
 Closed: the specification, interface and review table; the reference model
 and cases; the full-size RTL; the testbench with twelve runs; constraints for
-both modes; the cell-list filter; the flow through placement with scan.
+both modes; the cell-list filter; the flow through placement with scan and
+through the clock tree. The project's own clock-gated share and cell listing
+run in CI, and its skew script runs on the clock-tree database.
 
-Open: routing, GDS, a whole sign-off run in both modes, the
-project's own power, skew, scan-shift and four-state scripts, and hold on
-extracted parasitics. Of those scripts, the clock-gated share and the cell
-listing run in CI, and the skew script runs after the clock tree. The
-instance count stays above the planned 37,000 at the smallest accepted P.
+Open: routing, GDS, a whole sign-off run in both modes, timing and hold on
+extracted parasitics, and the project's own power, scan-shift and four-state
+scripts. The instance count stays above the planned 37,000 at the smallest
+accepted P.
 Known limits of the algorithm and of the tests are listed in
 `doc/design_review.rst` and `runs/`.
