@@ -22,7 +22,9 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all celllist srams synth floorplan place cts check-floorplan listing gated-share clock-skew early ci derate clean FORCE
+.PHONY: all celllist srams synth floorplan place cts groute droute final gds views check-floorplan listing \
+  gated-share clock-skew early ci derate signoff check-final listing-final gated-share-final \
+  clock-skew-final scan-shift reset-x power clean FORCE
 all: place
 
 # Content stamps
@@ -38,6 +40,11 @@ $(WORK)/stamp/synth.sha: $(RTL_FILES) flow/synth.tcl
 $(WORK)/stamp/floorplan.sha: flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sdc/func.sdc
 $(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
 $(WORK)/stamp/cts.sha: flow/setup.tcl flow/cts.tcl flow/sdc/func.sdc
+$(WORK)/stamp/groute.sha: flow/setup.tcl flow/groute.tcl flow/sdc/func.sdc
+$(WORK)/stamp/droute.sha: flow/setup.tcl flow/droute.tcl
+$(WORK)/stamp/final.sha: flow/setup.tcl flow/finish.tcl flow/sdc/func.sdc
+$(WORK)/stamp/gds.sha: scripts/gds.py
+$(WORK)/stamp/views.sha: flow/views.tcl flow/sdc/func.sdc
 
 # Restricted cell list
 celllist: $(WORK)/lib/dont_use.txt
@@ -85,12 +92,54 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(WORK)/stamp/cts.sha
 	$(OPENROAD) -log $(WORK)/logs/4_cts.log flow/cts.tcl
 
+# Routing
+# The detailed router's result depends on its thread count, so it is pinned.
+ROUTE_THREADS ?= 8
+ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+groute: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(WORK)/stamp/groute.sha
+	$(ROUTE) -log $(WORK)/logs/5_1_grt.log flow/groute.tcl
+
+droute: $(BUILD)/5_2_route.odb
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(WORK)/stamp/droute.sha
+	$(ROUTE) -log $(WORK)/logs/5_2_route.log flow/droute.tcl
+
+# Fill, final database, DEF, netlist and parasitics
+final: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/5_2_route.odb $(WORK)/stamp/final.sha
+	$(OPENROAD) -log $(WORK)/logs/6_final.log flow/finish.tcl
+
+# GDS with the kit's cell and macro layouts
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb $(WORK)/stamp/gds.sha
+	$(PYTHON_EXE) scripts/gds.py --def $(BUILD)/final.def --top $(DESIGN) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	    $(foreach sram,$(SRAMS),$(WORK)/sram/$(sram).lef) \
+	  --gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	    $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) \
+	  --out $@ > $(WORK)/logs/6_gds.log 2>&1 || { cat $(WORK)/logs/6_gds.log; exit 1; }
+	tail -1 $(WORK)/logs/6_gds.log
+
+# Hand-off views: abstract LEF, netlist, SDC, and Liberty for each corner in its own session
+VIEW_CORNERS := slow typical fast
+views: $(BUILD)/handoff/done
+$(BUILD)/handoff/done: $(BUILD)/final.odb $(BUILD)/final.gds $(WORK)/stamp/views.sha
+	@mkdir -p $(BUILD)/handoff
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -log $(WORK)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/handoff/
+	touch $@
+
 # Clock skew over both clocks and port registers, at each corner
 SKEW_ODB ?= $(BUILD)/4_cts.odb
 clock-skew: $(SKEW_ODB)
 	@mkdir -p $(WORK)/logs
 	@for corner in slow fast; do \
-	  SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner $(OPENROAD) scripts/clock_skew.tcl \
+	  SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner $(if $(SKEW_SPEF),SKEW_SPEF=$(SKEW_SPEF)) \
+	    $(OPENROAD) scripts/clock_skew.tcl \
 	    > $(WORK)/logs/clock_skew_$$corner.log 2>&1; status=$$?; \
 	  cat $(WORK)/logs/clock_skew_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
@@ -114,6 +163,35 @@ listing: $(BUILD)/3_place.odb
 gated-share: $(BUILD)/3_place.odb
 	GATED_ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/gated_share.tcl
 
+# Own checks on the routed block
+# Utilization and outline, cell list, gated share and skew again on the final database, the
+# skew on its extracted parasitics.
+check-final: $(BUILD)/final.odb
+	CHECK_ODB=$(BUILD)/final.odb CHECK_SETUP=flow/setup.tcl RESET_SYNC_LIST=$(BUILD)/reset_sync.txt \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+listing-final: $(BUILD)/final.odb
+	@mkdir -p $(WORK)/reports
+	python3 scripts/cell_listing.py $(BUILD)/final.v --top $(DESIGN) \
+	  --lib $(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib --dont-use $(WORK)/lib/dont_use.txt \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --macro $(SRAMS) \
+	  > $(WORK)/reports/final_cells.txt || { cat $(WORK)/reports/final_cells.txt; exit 1; }
+	tail -2 $(WORK)/reports/final_cells.txt
+
+gated-share-final: $(BUILD)/final.odb
+	GATED_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/gated_share.tcl
+
+clock-skew-final: $(BUILD)/final.odb
+	$(MAKE) clock-skew SKEW_ODB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef
+
+# Scan shift and four-state reset simulations of the gate netlist
+SIM_NETLIST ?= $(BUILD)/final.v
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --out $(WORK)/scan_shift
+
+reset-x:
+	python3 scripts/reset_x.py --netlist $(SIM_NETLIST) --out $(WORK)/reset_x
+
 # Early sign-off: constraints and taps on the placed database
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff/early
@@ -128,6 +206,16 @@ ci:
 	$(MAKE) early
 	$(MAKE) listing
 	$(MAKE) gated-share
+
+# Sign-off
+# Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off run and
+# the project's own checks. Each is run whatever the others gave, and any failure fails the target.
+OWN_CHECKS := check-final listing-final gated-share-final clock-skew-final scan-shift reset-x power
+signoff: views
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || failed="signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD) $(WORK)

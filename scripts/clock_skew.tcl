@@ -1,6 +1,6 @@
 # Clock skew over both clocks and port-register spread at one corner (openroad -exit scripts/clock_skew.tcl)
-# Inputs: SKEW_ODB, SKEW_CORNER (slow or fast), WORK, FLOW_HOME, and optionally SKEW_LIMIT and
-# PORT_LIMIT (ns, 0.6 and 0.2 by default).
+# Inputs: SKEW_ODB, SKEW_CORNER (slow or fast), WORK, FLOW_HOME, and optionally SKEW_SPEF (else
+# placement estimates), SKEW_LIMIT and PORT_LIMIT (ns, 0.6 and 0.2 by default).
 
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
 set port_limit [expr {[info exists ::env(PORT_LIMIT)] ? $::env(PORT_LIMIT) : 0.2}]
@@ -34,8 +34,12 @@ if {$tree_buffers == 0} {
 
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SKEW_SPEF)]} {
+  read_spef $::env(SKEW_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Flip-flop clock pins by clock
 # The arrival of a pin is midway between its early and late rising-edge latency, so the 5%

@@ -46,3 +46,9 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in test mode the resets bypass their synchronizers and are driven by the tester"
+
+# Power at full load: the sustained workload's window of back-to-back sectors
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -1,0 +1,30 @@
+# Filler cells, final database, netlist and timing on extracted parasitics
+set start [clock seconds]
+source flow/setup.tcl
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints flow/sdc/func.sdc
+set_propagated_clock [all_clocks]
+
+# Fill
+# Plain fill only: decap cells placed after routing can break spacing to the routed met1.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Timing
+# The database and DEF are written first, since extraction drops the router's patches.
+set rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+set_case_analysis 0 [get_ports scan_en]
+report_stage 6_final
+set channel [open $work/reports/6_final.txt a]
+puts $channel [format "run time %d s" [expr {[clock seconds] - $start}]]
+close $channel
