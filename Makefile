@@ -56,9 +56,13 @@ $(WORK)/lib/dont_use.txt: $(WORK)/stamp/celllist.sha
 srams: $(WORK)/sram/done
 $(WORK)/sram/done: $(WORK)/stamp/srams.sha
 	python3 scripts/sram_views.py --macros $(SRAM_VIEWS) --out $(WORK)/sram $(SRAMS)
-	mkdir -p $(BUILD)/views
-	cp $(foreach sram,$(SRAMS),$(WORK)/sram/$(sram).lef) $(BUILD)/views/
 	touch $@
+
+# The sign-off configuration names these copies, the LEFs that the layout is made with.
+SRAM_LEF_COPIES := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef)
+$(BUILD)/views/%.lef: $(WORK)/sram/done
+	@mkdir -p $(dir $@)
+	cp $(WORK)/sram/$*.lef $@
 
 # Macro derate against the standard cells' slow-to-typical ratio
 derate: $(WORK)/lib/dont_use.txt
@@ -84,8 +88,8 @@ $(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(WORK)/stamp/floorplan.sha
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(WORK)/stamp/place.sha
 	$(OPENROAD) -log $(WORK)/logs/3_place.log flow/place.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl \
-	  > $(WORK)/logs/3_place_image.log 2>&1
+	IMAGE_ODB=$(BUILD)/3_place.odb IMAGE_PNG=$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl > $(WORK)/logs/3_place_image.log 2>&1
 
 # Clock trees, branch balancing and post-tree repair
 cts: $(BUILD)/4_cts.odb
@@ -106,8 +110,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(WORK)/stamp/droute.sha
 
 # Fill, final database, DEF, netlist and parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/5_2_route.odb $(WORK)/stamp/final.sha
+$(BUILD)/final.odb: $(BUILD)/5_2_route.odb $(WORK)/stamp/final.sha $(SRAM_LEF_COPIES)
 	$(OPENROAD) -log $(WORK)/logs/6_final.log flow/finish.tcl
+	IMAGE_ODB=$@ IMAGE_PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl > $(WORK)/logs/6_final_image.log 2>&1
 
 # GDS with the kit's cell and macro layouts
 PYTHON_EXE ?= python3
@@ -192,8 +198,13 @@ scan-shift:
 reset-x:
 	python3 scripts/reset_x.py --netlist $(SIM_NETLIST) --out $(WORK)/reset_x
 
+# Idle against full-load power and each SRAM macro's power, from the workload run on the netlist
+POWER_SPEF ?= $(if $(filter $(BUILD)/final.v,$(SIM_NETLIST)),$(BUILD)/final.spef)
+power: $(WORK)/lib/dont_use.txt $(WORK)/sram/done
+	python3 scripts/power.py --netlist $(SIM_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(WORK)/power
+
 # Early sign-off: constraints and taps on the placed database
-early: $(BUILD)/3_place.odb
+early: $(BUILD)/3_place.odb $(SRAM_LEF_COPIES)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff/early
 
 # Continuous integration

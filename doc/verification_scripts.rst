@@ -137,3 +137,153 @@ Running the scripts
 
 The scan shift simulation takes one to two minutes, most of it in ``vvp``, and
 the reset simulation about 20 seconds for both runs.
+
+Power
+-----
+
+The sign-off command gives one total power figure from the workload run. Two
+power targets of the specification need more than that. The standard-cell
+power in idle must stay at or below 15% of the power at full load, and each
+SRAM macro must stay at or below 4 mW. ``scripts/power.py`` checks both on a
+gate netlist, with ``scripts/power.tcl`` for the power analysis in OpenROAD.
+
+Activity
+~~~~~~~~
+
+We take the activity from the testbench's ``workload`` run, simulated with
+Verilator on the netlist. The netlist is flat and its names do not follow the
+RTL hierarchy, so an RTL run cannot annotate it. ``tb/kvtr_power_top.sv``
+instantiates ``kvtr_tb`` unchanged and starts a VCD at the end of the second
+decoded sector, which is ahead of the full-load window. The run must end in
+``BENCH PASS``, or the script fails.
+
+The run prints three times, which bound the two windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - From
+     - To
+   * - full load
+     - ``workload_start_ns``, the last beat of the third decoded sector
+     - ``workload_end_ns``, the last beat of the sixteenth
+   * - idle
+     - ``workload_end_ns``
+     - ``idle_end_ns``, 2,000 cycles later, with both clocks running and no traffic
+
+The script cuts the VCD at these times into one file per window. Each file
+starts with every value at the start of its window.
+
+Models
+~~~~~~
+
+The cell models are written at run time from the ``function`` and ``ff``
+groups of the Liberty cells that the netlist uses, with no delay. The
+integrated clock gates have a model written by hand: a latch open while
+``CLK`` is low on ``GATE | SCE``, and ``GCLK = CLK & latch``. Cells without a
+Liberty view (taps and fill) become empty modules, which the script allows
+only for instances with no connections. The SRAMs use a copy of the kit's
+model. In that copy, the lines that drive X on the read data from 1 ns after
+each rising clock edge until the read completes are removed, because a
+two-state simulator turns that X into a toggle of every data bit on every
+read. Its read messages are switched off. OpenSTA annotates activity by the
+name of a cell pin, so the VCD holds the pins of every cell instance, while the
+models keep their internal state out of it. The models, the VCDs and the build
+stay under ``--out``.
+
+Power analysis
+~~~~~~~~~~~~~~
+
+``power.tcl`` reads the typical Liberty (``tt_025C_1v80``, the filtered copy of
+the cell list when it exists), the macros' typical Liberty, the netlist and
+``flow/sdc/func.sdc`` with propagated clocks, and the SPEF when one is given.
+For each window it reads the window's VCD under the engine's scope
+(``kvtr_power_top/bench/dut``) and reports power. The standard-cell power is
+the sum of the sequential, combinational and clock groups. Each macro's power
+comes from ``report_power -instances`` on every ``sky130_sram_*`` instance.
+
+The script fails when:
+
+- the simulation or the power run fails, or the run does not end in
+  ``BENCH PASS``;
+- the VCD does not cover both windows, or the run printed no window time;
+- fewer than 95% of the pins are annotated from the VCD (a scope that matches
+  nothing annotates none);
+- a SPEF leaves more than 1% of the drivers without parasitics;
+- a report is missing or has a line that it cannot read, or no macro is found;
+- idle power is above 15% of full load, or a macro is above 4 mW.
+
+Results
+~~~~~~~
+
+On the placed netlist (``3_place.v``, without parasitics, so with pin
+capacitance only) every pin is annotated and the full-load window is 6,732
+cycles long:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - full load
+     - 12.359
+     - 9.619
+     - 0.0002
+     - 21.978
+   * - idle
+     - 0.116
+     - 0.0002
+     - 0.0002
+     - 0.116
+
+Idle is 0.53% of full load, against a limit of 15%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Full load (mW)
+     - Idle (mW)
+   * - ``u_sv0.u_mem`` to ``u_sv4.u_mem``
+     - 2.661 each
+     - 0.010
+   * - ``u_sb0.u_mem``
+     - 0.819
+     - 0.010
+   * - ``u_sb1.u_mem``
+     - 0.851
+     - 0.010
+   * - ``u_ro.u_mem``
+     - 0.364
+     - 0.010
+
+The highest is 2.661 mW, against a limit of 4 mW. The survivor macros lead
+because their write port is clocked on every symbol of the forward pass and
+their read port on every symbol of traceback. These macro figures are
+estimates, since they rest on the macros' typical-only Liberty.
+
+Limits
+~~~~~~
+
+The simulation has no delays, so glitch power is not counted. Without a SPEF
+the wires carry no load, which leaves switching power low. The placed netlist
+has no clock tree yet, so its idle figure leaves out the clock buffers of the
+always-on branch and the configuration clock. The figures that count come
+from ``final.v`` with its extracted parasitics.
+
+Running the script
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   make power
+   python3 scripts/power.py --netlist build/kvtr_engine/final.v --spef build/kvtr_engine/final.spef --out build/flow/power
+
+A run takes about ten minutes: six for the Verilator build, half a minute for
+the simulation, two for cutting the VCD and one and a half for OpenROAD. With
+``--reuse`` the script takes the simulation already in ``--out``, and
+``--windows`` replaces the three window times.
