@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all celllist srams synth floorplan place cts groute droute final gds views check-floorplan listing \
+.PHONY: all celllist srams synth floorplan place cts groute droute eco final gds views check-floorplan listing \
   gated-share clock-skew early ci derate signoff check-final listing-final gated-share-final \
   clock-skew-final scan-shift reset-x power clean FORCE
 all: place
@@ -42,6 +42,8 @@ $(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/s
 $(WORK)/stamp/cts.sha: flow/setup.tcl flow/cts.tcl flow/sdc/func.sdc
 $(WORK)/stamp/groute.sha: flow/setup.tcl flow/groute.tcl flow/sdc/func.sdc
 $(WORK)/stamp/droute.sha: flow/setup.tcl flow/droute.tcl
+$(WORK)/stamp/extract.sha: flow/setup.tcl flow/extract.tcl
+$(WORK)/stamp/eco.sha: flow/setup.tcl flow/eco.tcl flow/sdc/func.sdc
 $(WORK)/stamp/final.sha: flow/setup.tcl flow/finish.tcl flow/sdc/func.sdc
 $(WORK)/stamp/gds.sha: scripts/gds.py
 $(WORK)/stamp/views.sha: flow/views.tcl flow/sdc/func.sdc
@@ -108,9 +110,17 @@ droute: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(WORK)/stamp/droute.sha
 	$(ROUTE) -log $(WORK)/logs/5_2_route.log flow/droute.tcl
 
+# Repair on extracted parasitics: port buffers, long clock nets, slew, setup and hold
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb $(WORK)/stamp/extract.sha
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(WORK)/logs/5_2_extract.log flow/extract.tcl
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(WORK)/stamp/eco.sha
+	$(ROUTE) -log $(WORK)/logs/5_3_eco.log flow/eco.tcl
+
 # Fill, final database, DEF, netlist and parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/5_2_route.odb $(WORK)/stamp/final.sha $(SRAM_LEF_COPIES)
+$(BUILD)/final.odb: $(BUILD)/5_3_eco.odb $(WORK)/stamp/final.sha $(SRAM_LEF_COPIES)
 	$(OPENROAD) -log $(WORK)/logs/6_final.log flow/finish.tcl
 	IMAGE_ODB=$@ IMAGE_PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl > $(WORK)/logs/6_final_image.log 2>&1

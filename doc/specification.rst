@@ -475,7 +475,10 @@ there are no lock-up latches. A chain that passes from ``cfg_clk`` to ``clk``
 flip-flops relies on the balanced trees and on hold repair in ``shift``, where
 both clock ports carry the 25 MHz tester clock in phase. ``scan_en`` is left
 free during implementation so that shift paths get hold repair, and is held by
-case analysis in the sign-off modes.
+case analysis in the sign-off modes. The tester holds both resets high while it
+shifts, since a clear would empty the chains, and the shift mode's constraints
+hold them there too. Capture cycles, in which the tester may pulse a reset, are
+not a sign-off mode of this block.
 
 Cell list
 ---------

@@ -1,6 +1,6 @@
-# Layout picture of the placed block, without the power grid and taps
-# (QT_QPA_PLATFORM=offscreen openroad flow/image.tcl)
-read_db $::env(BUILD)/3_place.odb
+# Layout picture of the block without the power grid, taps and fill
+# (QT_QPA_PLATFORM=offscreen openroad flow/image.tcl; IMAGE_ODB and IMAGE_PNG)
+read_db $::env(IMAGE_ODB)
 
 gui::show {
   gui::set_display_controls "Nets/Power" visible false
@@ -9,6 +9,6 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::clear_selections
   gui::fit
-  save_image -width 1600 $::env(BUILD)/3_place.png
+  save_image -width 1600 $::env(IMAGE_PNG)
   exit
 } false

@@ -2,6 +2,8 @@
 include = "signoff/kvtr_engine.limits.toml"
 design = "design.json"
 patience = 4
+# cfg_clk is divided from the core clock's source and rises with every other clk edge
+related_clocks = [["cfg_clk", "clk"]]
 
 [files]
 synth = "build/kvtr_engine/synth.v"
@@ -52,3 +54,15 @@ reason = "in test mode the resets bypass their synchronizers and are driven by t
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Every AXI4-Lite response is OKAY
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the register file answers every access, mapped or not, with OKAY, as the interface specifies"
+
+# Address bits below the word, protection, and the top byte of write data
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "registers are word addressed and ignore the protection bits; no writable field reaches bits 31:24, so that byte and its strobe have nothing to write"

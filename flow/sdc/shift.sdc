@@ -15,6 +15,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds test_mode high, which bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets high while it shifts, since a clear would empty the chains.
+# Free, they would reach smp_ready, dec_valid and the AXI handshakes combinationally through
+# the bypassed handshake registers' clears, a path that only capture cycles use.
+set_case_analysis 1 [get_ports rst_n]
+# As for rst_n, on the configuration side.
+set_case_analysis 1 [get_ports cfg_rst_n]
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk cfg_clk}]
