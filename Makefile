@@ -153,13 +153,12 @@ $(BUILD)/handoff/done: $(BUILD)/final.odb $(BUILD)/final.gds $(WORK)/stamp/views
 SKEW_ODB ?= $(BUILD)/4_cts.odb
 clock-skew: $(SKEW_ODB)
 	@mkdir -p $(WORK)/logs
-	@for corner in slow fast; do \
+	@failed=0; for corner in slow fast; do \
 	  SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner $(if $(SKEW_SPEF),SKEW_SPEF=$(SKEW_SPEF)) \
 	    $(OPENROAD) scripts/clock_skew.tcl \
-	    > $(WORK)/logs/clock_skew_$$corner.log 2>&1; status=$$?; \
+	    > $(WORK)/logs/clock_skew_$$corner.log 2>&1 || failed=1; \
 	  cat $(WORK)/logs/clock_skew_$$corner.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+	done; exit $$failed
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(BUILD)/3_place.odb

@@ -42,6 +42,116 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
+# Late port registers
+# Once routed, the registers behind the sample buffer's length gate, which take smp_data,
+# arrive 0.22 ns after the core clock's mean at the slow corner, over the 0.2 ns that port
+# registers are held to. A gate whose port registers are more than 0.15 ns late loses the
+# last delay cell ahead of it, a clkbuf_1 or clkbuf_2 of about 0.17 ns.
+proc port_registers {} {
+  set inputs [get_ports -filter "direction == input" {smp_* dec_* axi_*}]
+  set outputs [get_ports -filter "direction == output" {smp_* dec_* axi_*}]
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 10000 \
+      -unique_paths_to_endpoint] {
+    lappend pins [get_property $path startpoint]
+  }
+  set names {}
+  foreach pin $pins {
+    if {[sta::sta_to_db_pin $pin] ne "NULL"} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+proc clock_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match "*dlclkp*" [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc remove_clock_buffer {buffer} {
+  global block
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set_case_analysis 0 [get_ports scan_en]
+set means [dict create clk [clock_mean clk] cfg_clk [clock_mean cfg_clk]]
+set late_gates {}
+foreach name [port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set clock [get_property [lindex [get_property $pin clocks] 0] full_name]
+  if {![dict exists $means $clock]} {
+    continue
+  }
+  set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+  set gate [gate_above $inst]
+  if {$offset > 0.15 && $gate ne ""} {
+    dict set late_gates [$gate getName] $offset
+  }
+}
+unset_case_analysis [get_ports scan_en]
+dict for {name offset} $late_gates {
+  set gate [$block findInst $name]
+  set delay ""
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set delay [$iterm getInst]
+    }
+  }
+  if {$delay ne "" && [string match "clkdelay_*" [$delay getName]] &&
+      [[$delay getMaster] getName] in {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}} {
+    puts [format "port registers of %s are %+.3f ns from their clock's mean: %s taken out" \
+      $name $offset [$delay getName]]
+    remove_clock_buffer $delay
+  } else {
+    puts [format "port registers of %s are %+.3f ns from their clock's mean, no delay cell to take out" \
+      $name $offset]
+  }
+}
+
 # Ports
 # Every switching port gets its own buffer, so that its load and drive do not depend on the
 # logic behind it. The clock ports' wires to their root buffers get repeaters.
@@ -73,11 +183,14 @@ proc split_clock_net {net} {
   }
   # Upper levels of the trees are long by design and balanced as they are, so only leaves are
   # split: nets into flip-flops alone, or into one SRAM clock buffer.
+  # Antenna diodes and the tree's dummy loads go with the group they stand beside.
   foreach iterm $sinks {
     set inst [$iterm getInst]
+    set master [$inst getMaster]
     set lone_macro_buffer [expr {[llength $sinks] == 1 && [string match "clkmacro_*" [$inst getName]]}]
-    set flop [expr {[[$inst getMaster] isSequential] && ![string match "*dlclkp*" [[$inst getMaster] getName]]}]
-    if {!$lone_macro_buffer && !$flop} {
+    set flop [expr {[$master isSequential] && ![string match "*dlclkp*" [$master getName]]}]
+    set passive [expr {[$master getType] eq "CORE_ANTENNACELL" || [string match "clkload*" [$inst getName]]}]
+    if {!$lone_macro_buffer && !$flop && !$passive} {
       return
     }
   }
@@ -148,7 +261,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
 detailed_placement
 estimate_parasitics -placement
 report_eco "repaired on placement estimates"

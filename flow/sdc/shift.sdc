@@ -54,17 +54,6 @@ set_timing_derate -early -cell_check 1.10 [get_lib_cells */sky130_sram_1kbyte_1r
 # instead, the macros' own default, and the rest of the design with them.
 set_max_transition 0.5 [current_design]
 
-# Resets
-# rst_n and cfg_rst_n are asynchronous, and in test mode they reach their domains directly.
-# The bound keeps each within one shift cycle.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
-# No hold check on the asynchronous core reset: the tester holds it during shift.
-set_false_path -hold -from [get_ports rst_n]
-# As for rst_n.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
-# No hold check on the asynchronous configuration reset: the tester holds it during shift.
-set_false_path -hold -from [get_ports cfg_rst_n]
-
 # Port budgets, from the mean clock arrival at the registers
 # Every port gets half the shift period.
 source /opt/signoff/sdc.tcl
@@ -100,7 +89,7 @@ set_input_delay {*}$core_clock -min 0.0 $test_inputs
 set_output_delay {*}$core_clock -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
-# Resets, bounded by the exceptions above
+# Resets, held high by the case analysis above
 set_input_delay {*}$core_clock -max 20.0 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 set_input_delay {*}$config_clock -max 20.0 [get_ports cfg_rst_n]
