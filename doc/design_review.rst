@@ -26,14 +26,16 @@ First review
      - Traceback starts only with a free reorder slot, and each survivor half
        keeps its own end state, so the forward pass stalls instead.
      - bench run ``test=backpressure`` (``dec_ready`` low for six sector
-       times, checked bit-exact): passes
+       times, checked bit-exact): passes on the RTL, and on the synthesized
+       and routed netlists in sign-off's gate simulation (runs 6 and 7)
    * - R2
      - Back-to-back sectors with the metric shift changed between them. The
        last symbols of one sector would take the next sector's shift.
      - medium
      - Settings are captured with the sector's first beat and travel with the
        first-symbol flag. Each stage takes its copy when the flag reaches it.
-     - bench run ``test=settings``: passes
+     - bench run ``test=settings``: passes on the RTL and on both netlists
+       (runs 6 and 7)
    * - R3
      - ``cfg_rst_n`` falls just before the edge at which a sector takes its
        settings, so asynchronous clears give it a mix of old and default
@@ -42,8 +44,9 @@ First review
      - The registers that the core reads are cleared synchronously, after the
        synchronizer, on one edge.
      - bench run ``test=cfg_reset`` (reset in each cycle around a sector
-       start): passes. The register structure in the synthesized netlist is
-       not checked yet.
+       start): passes on the RTL and on both netlists (runs 6 and 7). The
+       equivalence check proves the routed netlist equal to the synthesized
+       one register by register, with each register's clock and reset.
    * - R4
      - Windows reach before sample 0 or past the sector's last sample and read
        stale words.
@@ -51,31 +54,37 @@ First review
      - A start offset of at least one sample, a stated minimum length, zeros
        past the end with ``STATUS.SHORT``, and writing stopped after 256 beats
        with ``STATUS.LONG``.
-     - bench runs ``test=ratio`` and ``test=markers``: pass
+     - bench runs ``test=ratio`` and ``test=markers``: pass on the RTL and
+       on both netlists (runs 6 and 7)
    * - R5
      - Port registers on the always-on branch and behind two gates lie 0.4 ns
        from their clock's mean arrival, outside sign-off's window.
      - medium
      - Port registers are held within 0.2 ns of their clock's mean at every
        corner, as a skew group of their own.
-     - skew script after the clock tree: port registers within 0.168 ns
-       (slow) and 0.072 ns (fast) of their clock's mean, on placement
-       parasitics (run 5). The sign-off clocks check is not run yet.
+     - skew script on the routed block with extracted parasitics (run 7):
+       port registers within +0.206 ns of their clock's mean at the slow
+       corner and +0.095 ns at the fast one, so the slow corner misses by
+       6 ps (listed as open). After routing they had reached +0.234 ns; the
+       repair stage took a delay cell out ahead of the two late gates.
+       Sign-off's clocks check, with its 0.3 ns window, passes at 0.208 ns.
    * - R6
      - The window register cannot sit at both sample-buffer read faces when
        they are 875 um apart.
      - low
      - The two macros face each other about 150 um apart near mid-height, and
        the window register between them captures both.
-     - placed slow-corner timing of the read-data to window paths: met with
-       +3.4 ns at P = 8 (run 1), on the macros' typical view
+     - slow-corner timing of the read-data to window paths on the routed
+       block with extracted parasitics and the derated typical view: +3.55 ns
+       from ``u_sb0`` and +3.68 ns from ``u_sb1`` (run 7)
    * - R7
      - ``addr1[7:4]`` of the 32x256 macro are on the south face, beside the
        write port.
      - low
      - The pin-face check reads faces from the LEF, and the halos keep that
        face routable.
-     - floorplan check in CI: passes. Global route not run yet.
+     - floorplan check in CI: passes. Global routing finished without
+       overflow and detailed routing without violations (runs 6 and 7).
    * - R8
      - The clock pins stood under a survivor macro, so the root would detour
        about 250 um.
@@ -84,7 +93,8 @@ First review
        the bottom row (``u_sv3`` and ``u_sv4`` at P = 6), placed from the
        macros' positions.
      - floorplan check in CI (clock pins inside the gap): passes. Mean
-       insertion delay after the tree is 5.94 ns at the slow corner (run 5).
+       insertion delay on the routed block is 5.96 ns at the slow corner in
+       sign-off's measure (run 7).
 
 Second review
 -------------
@@ -133,7 +143,8 @@ Second review
        slow-to-typical ratio of the standard cells.
      - the constraints derate the macros late by 1.98 (1.10 times the
        measured ratio of 1.79), checked by a script against the Liberty
-       files. Placed timing includes it. Sign-off timing not run yet.
+       files. Sign-off timing includes it and passes at every corner: +0.104
+       ns of setup at ss (run 7).
    * - S4
      - A settings update needs several register writes, and a sector that
        starts between them decodes with a combination nobody programmed.

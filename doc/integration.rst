@@ -49,7 +49,8 @@ Test
 
 ``scan_en`` and ``test_mode`` must be held low in functional use. In scan
 shift both clock ports must carry the tester clock in phase, at 25 MHz or
-slower. The eight chains are ``scan_in[n]`` to ``scan_out[n]``.
+slower, and both resets must be held high. The eight chains are
+``scan_in[n]`` to ``scan_out[n]``.
 
 Power
 -----
@@ -59,3 +60,33 @@ the core. The SRAM macros' energy per access comes from their typical views
 only, so their power figures are estimates. When all eight engines idle, the
 root clock gates close and only the always-on branch, the configuration
 interface and leakage draw power.
+
+Views
+-----
+
+``make views`` writes the hand-off set into ``build/kvtr_engine/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``final.gds``
+     - layout with the kit's cell and macro layouts merged in
+   * - ``kvtr_engine.lef``
+     - abstract with signal pins on met2 (south edge) and met3 (east and west
+       edges), supply pins on met5, and met1 to met5 obstructed
+   * - ``kvtr_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C
+   * - ``kvtr_engine.v``
+     - routed netlist without fill and taps
+   * - ``final.spef``
+     - parasitics extracted with the platform's rules
+   * - ``kvtr_engine.sdc``
+     - functional-mode constraints as the block was closed with them
+
+Each Liberty model is written in a session of its own, with only that
+corner's cell library loaded. With several corners loaded, the fast model
+took the slow clock-to-output delays, which hides hold misses at the chip
+level. The macros' typical view is derated only in the slow model, as in the
+block's own constraints.

@@ -29,8 +29,8 @@ into ``scan_in[n]`` exactly as many cycles earlier as the trace counted flops.
 A chain passes when no compared bit differs and none is unknown. The flops
 start unknown, so the first bits out of each chain are not compared.
 
-On the placed netlist and on one written from the clock-tree database, all
-eight chains pass:
+On the placed netlist, on one written from the clock-tree database and on the
+routed netlist of run 7, all eight chains pass:
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +100,9 @@ of reset and the rest after the third, as the interface document gives:
    * - ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``, ``dec_first``, ``dec_last``
      - 39.999
      - 39.999
+
+The routed netlist of run 7 gives the same times as the placed one, and its
+ID read is taken at the fourth edge.
 
 The RTL is more optimistic than the gates where a register with an
 asynchronous clear sees a clock edge while its clear is still unknown. The RTL
@@ -216,6 +219,32 @@ The script fails when:
 
 Results
 ~~~~~~~
+
+On the routed netlist of run 7 (``final.v`` with ``final.spef``; 323 of
+51,691 driven nets carry no extracted parasitics, 0.6%) every pin is
+annotated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - full load
+     - 15.636
+     - 21.011
+     - 0.0002
+     - 36.647
+   * - idle
+     - 0.496
+     - 0.310
+     - 0.0002
+     - 0.806
+
+Idle is 2.20% of full load, against a limit of 15%. The macros read as on the
+placed netlist below, 2.661 mW at most.
 
 On the placed netlist (``3_place.v``, without parasitics, so with pin
 capacitance only) every pin is annotated and the full-load window is 6,732

@@ -3,8 +3,11 @@ Runs
 
 One row for each run that decided something. Slack is at the slow corner
 (ss, 1.60 V, 100 C) with 5% derates and 0.4 ns uncertainty, on ideal clocks
-and placement parasitics until the clock tree is built. Hold is at the fast
-corner. Cell area is OpenROAD's design area less the macros, after placement.
+and placement parasitics until the clock tree is built, and from sign-off's
+extraction on routed runs. Hold is at the fast corner. Cell area is
+OpenROAD's design area less the macros, after placement, and sign-off's cell
+area on routed runs. The main sign-off figures of the last recorded run are
+in ``signoff.csv``, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +82,23 @@ corner. Cell area is OpenROAD's design area less the macros, after placement.
      - not run
      - 0.363
      - :doc:`r05_clock_tree`
+   * - 6
+     - 6
+     - routed, GDS, sign-off
+     - +0.112 (``func``; ``shift`` -11.777)
+     - 0 (``func``)
+     - -0.018
+     - 0
+     - 0
+     - 0.328
+     - :doc:`r06_first_signoff`
+   * - 7
+     - 6
+     - post-route repair, GDS, sign-off
+     - +0.104
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 0.330
+     - :doc:`r07_post_route_repair`

@@ -43,11 +43,6 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous board inputs, each taken through a two-stage synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in test mode the resets bypass their synchronizers and are driven by the tester"
 
 # Power at full load: the sustained workload's window of back-to-back sectors
 [power]
