@@ -316,3 +316,45 @@ A run takes about ten minutes: six for the Verilator build, half a minute for
 the simulation, two for cutting the VCD and one and a half for OpenROAD. With
 ``--reuse`` the script takes the simulation already in ``--out``, and
 ``--windows`` replaces the three window times.
+
+Seen to fail
+------------
+
+Each script was run once on a bad input, built in a scratch folder and never
+committed, to see it fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Outcome
+   * - ``scan_shift.py``
+     - placed netlist with the scan input of one flop in chain 3 tied low
+     - fails: chain 3 reaches a constant, 120 scan flops in no chain
+   * - ``scan_shift.py``
+     - scan inputs swapped between a flop of chain 0 and one of chain 5
+     - fails: chains 0 and 5 reach each other's scan input
+   * - ``scan_shift.py``
+     - test enable of the register file's read-data clock gate tied low
+     - trace passes, simulation fails: 481 mismatches and 481 unknown bits on
+       chain 4
+   * - ``reset_x.py``
+     - reset pin of one bit of the output stream's beat count tied high
+     - fails: ``dec_valid`` never known
+   * - ``reset_x.py``
+     - first stage of the configuration reset synchronizer tied high
+     - fails: AXI handshakes unknown or high in reset, ID read never taken
+   * - ``power.py``
+     - an idle window that covers traffic
+     - fails: idle 83.36% of full load
+   * - ``power.py``
+     - a VCD scope that matches nothing
+     - fails: 0 of 153,026 pins annotated
+   * - ``power.py``
+     - an output folder with no passing simulation
+     - fails: the workload run on the netlist did not pass
+   * - ``clock_skew.tcl``
+     - the routed database of run 7
+     - fails at the slow corner: 0.757 ns over both clocks, port registers
+       +0.206 ns
