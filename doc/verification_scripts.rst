@@ -355,6 +355,6 @@ committed, to see it fail:
      - an output folder with no passing simulation
      - fails: the workload run on the netlist did not pass
    * - ``clock_skew.tcl``
-     - the routed database of run 7
+     - the routed database of run 7, a real miss
      - fails at the slow corner: 0.757 ns over both clocks, port registers
        +0.206 ns
