@@ -99,10 +99,19 @@ exceptions, the SRAM LEF copies, setup and hold at every corner, and the
 0.38 ns clock leaf across both survivor rows.
 
 The crossing entry for the resets in shift matched nothing once the shift
-constraints hold both resets, and is removed after this run; a crossings run
-on the same database then left only the synchronizer item
-(``build/signoff/crossings_fix``). The other misses are listed in
-``signoff/pending``.
+constraints hold both resets, and was removed after the first run on this
+database. The whole run was then repeated on the same database with the
+remaining misses in ``signoff/pending`` (``build/signoff/kvtr_engine``,
+recorded in ``signoff.csv``, figures unchanged):
+
+.. code-block:: text
+
+    OPEN  crossings    2 of 3 items passed, 77 s
+    OPEN  electrical   16 of 19 items passed, 211 s
+    OPEN  clocks       14 of 16 items passed, 390 s
+    PASS  lvs          11 of 11 items passed, 1113 s
+    PASS  drc          3 of 3 items passed, 1870 s
+    SIGNOFF OPEN kvtr_engine (not signed off): 26 passed; open: crossings, clocks, electrical
 
 What this run does not close:
 

@@ -13,8 +13,9 @@ is a flat sky130 block (`sky130_fd_sc_hd` and the kit's SRAM macros) at
 
 The design is **not signed off**. It has been taken from RTL to a routed,
 filled GDS, and `signoff run` has been run on it in full, in both modes and at
-every corner: verdict SIGNOFF FAIL, with every failing item listed in
-`signoff/pending` and summarised below. Every figure names the run that gave
+every corner: verdict SIGNOFF OPEN (26 checks pass; crossings, clocks and
+electrical are open), with every failing item listed in `signoff/pending` and
+summarised below. Every figure names the run that gave
 it; the records are in `runs/`. Runs 6 and 7 come from the RTL of commit
 fc81a3f and the flow of the commit that adds this README text.
 
