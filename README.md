@@ -15,8 +15,8 @@ The design is **not signed off**. It has been taken from RTL to a routed,
 filled GDS, and `signoff run` has been run on it in full, in both modes and at
 every corner: verdict SIGNOFF OPEN (26 checks pass; crossings, clocks and
 electrical are open), with every failing item listed in `signoff/pending` and
-summarised below. Every figure names the run that gave
-it; the records are in `runs/`. Runs 6 and 7 come from the RTL of commit
+summarised below. Every figure names the run that gave it; the records are in
+`runs/`. Runs 6 and 7 come from the RTL of commit
 fc81a3f and the flow of the commit that adds this README text.
 
 | Target | Specification | Measured | Run |
@@ -30,14 +30,14 @@ fc81a3f and the flow of the commit that adds this README text.
 | Instances | about 37,000 | 52,557 placed cells without fill, taps and diodes | run 7, sign-off |
 | Outline | 1.6:1, 45% starting utilization | 2,587 um x 1,617 um die; 47.8% utilization routed (`make check-final`) | run 7 |
 | Flip-flops behind clock gates | at least 92% | 98.3% of 1,914 (`make gated-share-final`) | run 7 |
-| Cell list | no excluded instance | 0 of 351,955 (fill and taps included) instances outside the list (`make listing-final`) | run 7 |
-| Clock skew | within 0.6 ns over both clocks | **0.757 ns at ss, over the limit**, 0.315 ns at ff (`make clock-skew-final`); sign-off's own figure 0.829 ns (`make clock-skew-final`) | run 7 |
+| Cell list | no excluded instance | 0 of 351,955 instances outside the list, fill and taps included (`make listing-final`) | run 7 |
+| Clock skew | within 0.6 ns over both clocks | **0.757 ns at ss, over the limit**, 0.315 ns at ff (`make clock-skew-final`); sign-off's own figure 0.829 ns | run 7 |
 | Port registers | within 0.2 ns of their clock's mean (review finding R5) | **+0.206 ns at ss, over the limit by 6 ps**, +0.095 ns at ff; sign-off's clocks check (its window of 0.3 ns) passes at 0.208 ns | run 7 |
 | Clock-pin slew | sign-off's 150 ps at tt | **248 ps at tt, 54 of 1,914 pins over** | run 7, sign-off |
 | Scan | eight chains, lengths within one | 8 chains of 239 and 240; shift simulation passes (`make scan-shift`) | run 7 |
-| Reset | no control output unknown after reset | 11 control outputs known from the first edge after release, RTL and routed netlist (`make reset-x`) | run 7 |
+| Reset | no control output unknown after reset | 11 control outputs known at every edge from the fourth after release, the first that can carry a transfer, on the RTL and the routed netlist (`make reset-x`) | run 7 |
 | Power at full load | | 52.4 mW (macros 15.4 mW), tt | run 7, sign-off |
-| Idle power | at most 15% of full load (standard cells) | 2.20% (0.81 of 36.6 mW, `make power`, 323 of 51,691 driven nets without extracted parasitics) (`make power`) | run 7 |
+| Idle power | at most 15% of full load (standard cells) | 2.20% (0.81 of 36.6 mW; 323 of 51,691 driven nets without extracted parasitics) (`make power`) | run 7 |
 | SRAM power | at most 4 mW a macro (estimate) | 2.66 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 7 |
 | Static IR drop | within 3% per rail | 0.013% (0.23 mV) on each rail, fed over its met5 pins | run 7, sign-off |
 | DRC, LVS, antennas | clean | DRC clean (236 rules), LVS clean, no antenna violation, no router violation | run 7, sign-off |
