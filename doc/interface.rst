@@ -266,9 +266,9 @@ Resets
 Both resets are asynchronous inputs, active low, and each reaches its domain
 through a two-stage synchronizer. Counting the first rising edge of the
 reset's own clock after the reset falls as edge 1, the port handshakes are low
-from edge 2, the logic with asynchronous clears is cleared at edge 3, and the
+from edge 3, the logic with asynchronous clears is cleared at edge 4, and the
 registers that are cleared synchronously (the configuration registers) take
-their reset values at edge 4. Counting the first edge after the reset rises as
+their reset values at edge 5. Counting the first edge after the reset rises as
 edge 1, the logic and the handshakes leave reset together at edge 3, so the
 first transfer can take place at edge 4.
 

@@ -438,11 +438,13 @@ registers sit behind two gates.
 Resets
 ------
 
-Each reset passes a two-stage synchronizer on its own clock. The synchronized
-reset clears the port handshakes (``smp_ready``, ``dec_valid``, and the
-AXI4-Lite ready and valid outputs) synchronously. One cycle later a second
-register clears the logic behind them, and that register also holds the logic
-in reset for as long as the handshakes are held. The logic may use
+Each reset passes a two-stage synchronizer on its own clock, and only the
+second stage leaves it. A handshake register takes the second stage one edge
+later and clears the port handshakes (``smp_ready``, ``dec_valid``, and the
+AXI4-Lite ready and valid outputs) synchronously. A logic register, low only
+while both the handshake register and the second stage are low, clears the
+logic behind them one cycle after the handshakes and releases it on the same
+edge as the handshakes. The logic may use
 asynchronous clears, since their reset net comes from a register and its
 recovery and removal are timed. A handshake therefore never changes between
 clock edges, and no port accepts a transfer while the logic behind it is in

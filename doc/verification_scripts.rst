@@ -68,7 +68,7 @@ response codes ``axi_bresp`` and ``axi_rresp``. It checks that:
   its reset rises, the first that can carry a transfer, for 500 ``clk`` cycles
   after the later release;
 - the handshakes (``smp_ready``, ``dec_valid`` and the AXI4-Lite ready and
-  valid outputs) are low from the second edge of the reset until the third
+  valid outputs) are low from the third edge of the reset until the third
   edge after it rises;
 - a read of ``ID`` (0x000), offered so that it can be taken at the fourth
   ``cfg_clk`` edge after the configuration reset rises, is taken at that edge

@@ -18,11 +18,13 @@ module kvtr_reset_sync (
     stage2 <= stage1;
   end
 
-  // The handshake drops on the edge that stage2 falls and the logic one edge
-  // later, while on release both leave reset on the same edge.
+  // Only stage2 leaves the synchronizer. The handshake follows it one edge
+  // later, and the logic stays out of reset while either is high, so on
+  // assertion the handshake drops one edge ahead of the logic and on release
+  // both leave reset on the same edge.
   always_ff @(posedge clk) begin
-    handshake_q <= stage1 & stage2;
-    logic_q <= stage2;
+    handshake_q <= stage2;
+    logic_q <= handshake_q | stage2;
   end
 
   // Test mode bypass

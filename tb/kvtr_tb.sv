@@ -222,6 +222,7 @@ module kvtr_tb;
   int core_high_edges = 100;
   int cfg_low_edges = 0;
   int cfg_high_edges = 100;
+  int cfg_fall_edges = 100;
   bit core_hold = 1'b0;
   bit cfg_hold = 1'b0;
   int core_resets = 0;
@@ -481,8 +482,9 @@ module kvtr_tb;
     decision_stream(e);
     if (cfg_edge) axi_monitor(e);
 
-    // Settings take their reset values on the fourth cfg_clk edge after the reset falls
-    if (cfg_edge && settings_state == 1 && !cfg_rst_n && cfg_low_edges >= 4) settings_state = 2;
+    // Settings take their reset values on the fifth cfg_clk edge after the reset falls. A reset of
+    // minimum length has risen by then, so this counts on through the release.
+    if (cfg_edge && settings_state == 1 && cfg_fall_edges >= 5) settings_state = 2;
 
     hist_accepted[e % HISTORY] = accepted_count;
     hist_emitted[e % HISTORY] = emitted_count;
@@ -500,7 +502,7 @@ module kvtr_tb;
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      core_hold = core_low_edges >= (test_mode ? 2 : 3);
+      core_hold = core_low_edges >= (test_mode ? 2 : 4);
     end else begin
       if (core_low_edges > 0) begin
         core_low_edges = 0;
@@ -536,9 +538,10 @@ module kvtr_tb;
 
   task automatic track_cfg_reset(int e);
     if (!cfg_rst_n) begin
+      if (cfg_low_edges == 0) cfg_fall_edges = 0;
       cfg_low_edges++;
       cfg_high_edges = 0;
-      cfg_hold = cfg_low_edges >= (test_mode ? 2 : 3);
+      cfg_hold = cfg_low_edges >= (test_mode ? 2 : 4);
     end else begin
       if (cfg_low_edges > 0) begin
         cfg_low_edges = 0;
@@ -547,6 +550,7 @@ module kvtr_tb;
       if (cfg_high_edges < 100) cfg_high_edges++;
       cfg_hold = !test_mode && cfg_high_edges <= 2;
     end
+    if (cfg_fall_edges < 100) cfg_fall_edges++;
     if (cfg_hold && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
       fail($sformatf("AXI4-Lite handshake high during the configuration reset (aw %0b w %0b ar %0b b %0b r %0b)",
                      axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));

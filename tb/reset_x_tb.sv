@@ -215,8 +215,8 @@ module reset_x_tb;
         end
       end
 
-      // Handshakes low from assertion edge 2 until release edge 3
-      if (handshake[i] && edge_count >= 2 && release_count <= 2 && value[i] !== 2'b00) begin
+      // Handshakes low from assertion edge 3 until release edge 3
+      if (handshake[i] && edge_count >= 3 && release_count <= 2 && value[i] !== 2'b00) begin
         busy_count[i]++;
         if (first_busy[i] < 0.0) begin
           first_busy[i] = $realtime;
