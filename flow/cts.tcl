@@ -47,8 +47,300 @@ foreach inst [$block getInsts] {
     incr macro_buffers
   }
 }
+
+# Clock port wires
+# The clock pins stand on the south edge, far from the root buffers that the builder puts at
+# their trees' centres, and the clk wire reached 0.57 ns of slew at the slow corner once routed.
+# Each port gets repeaters at most 400 um apart on the way to its loads. The builder's own
+# repair_clock_nets buffers every long clock wire and put 1.7 ns more on some branches.
+set port_repeaters 0
+foreach name {clk cfg_clk} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set load_x 0.0
+  set load_y 0.0
+  set loads [$net getITerms]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set load_x [expr {$load_x + $x / double([llength $loads])}]
+    set load_y [expr {$load_y + $y / double([llength $loads])}]
+  }
+  set length [expr {(abs($load_x - $port_x) + abs($load_y - $port_y)) / $micron}]
+  set count [expr {int(ceil($length / 400.0)) - 1}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {$index / double($count + 1)}]
+    set x [expr {($port_x + $fraction * ($load_x - $port_x)) / $micron}]
+    set y [expr {($port_y + $fraction * ($load_y - $port_y)) / $micron}]
+    incr port_repeaters
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name clkport_$port_repeaters -net_name clkport_$port_repeaters -location [list $x $y]
+  }
+  puts [format "%s port: %.0f um to its loads, %d repeaters" $name $length $count]
+}
+
+# Sink groups
+# Bisects a set of sinks along its longer side until each group fits in a box of the given
+# half-perimeter, in microns, and has at most 16 sinks.
+proc sink_groups {members limit} {
+  global micron
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] == 1 || ($width + $height <= $limit * $micron && [llength $members] <= 16)} {
+    return [list $members]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [sink_groups [lrange $sorted $half end] $limit]
+}
+
+# One clock buffer at the centre of each group of pins
+proc buffer_groups {pins limit prefix} {
+  global micron
+  set members {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend members [list $pin $x $y]
+  }
+  foreach group [sink_groups $members $limit] {
+    set x 0.0
+    set y 0.0
+    foreach member $group {
+      set x [expr {$x + [lindex $member 1] / double([llength $group])}]
+      set y [expr {$y + [lindex $member 2] / double([llength $group])}]
+    }
+    incr ::group_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap member $group {lindex $member 0}] \
+      -buffer_name ${prefix}_$::group_buffers -net_name ${prefix}_$::group_buffers \
+      -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
+  }
+}
+
+# Long leaves
+# Registers below one gate can sit far apart, beside both survivor rows, and the builder then
+# gives a leaf buffer a few sinks spread over up to 0.7 mm, which reached 250 ps of clock slew at
+# the typical corner against 150. Every sink of such a leaf moves to a buffer of its own group.
+# The other leaves of the same tree get one such level too, so that the tree's registers stay
+# level with each other.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match "*dlclkp*" [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves {}
+set leaf_nets {}
+set long_trees {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pins {}
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set flop [expr {[$master isSequential] && ![string match "*dlclkp*" [$master getName]]}]
+    if {!$flop && ![string match "clkload*" [$inst getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+  if {!$leaf || ![llength $pins]} {
+    continue
+  }
+  set root [tree_root $net]
+  dict lappend leaves $root $pins
+  dict lappend leaf_nets $root $net
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > 300 * $micron} {
+    dict set long_trees $root 1
+  }
+}
+
+set group_buffers 0
+set long_leaves 0
+foreach root [dict keys $long_trees] {
+  foreach pins [dict get $leaves $root] {
+    buffer_groups $pins 150 clkgroup
+    incr long_leaves
+  }
+}
+puts "trees with long leaves: [dict size $long_trees], $long_leaves leaves regrouped with $group_buffers buffers"
+
+# A leaf driver can still be far from some of its new group buffers: the survivor capture tree
+# drove them up to 960 um away, with 0.56 ns of slew at their inputs at the slow corner. In a
+# tree where any leaf driver is over 450 um from one of its group buffers, every leaf gets a
+# second level, one buffer for each group of group buffers within 400 um, placed halfway from
+# the leaf driver to the group's centre.
+proc driver_reach {net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set reach 0
+  foreach inst $sinks {
+    lassign [$inst getLocation] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  return $reach
+}
+
+set relay_buffers 0
+foreach root [dict keys $long_trees] {
+  set reach 0
+  foreach net [dict get $leaf_nets $root] {
+    set reach [expr {max($reach, [driver_reach $net])}]
+  }
+  puts [format "tree %s: group buffers up to %.0f um from their leaf driver" $root [expr {$reach / $micron}]]
+  if {$reach <= 450 * $micron} {
+    continue
+  }
+  foreach net [dict get $leaf_nets $root] {
+    set driver ""
+    set members {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend members [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y]
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach group [sink_groups $members 400] {
+      set x 0.0
+      set y 0.0
+      foreach member $group {
+        set x [expr {$x + [lindex $member 1] / double([llength $group])}]
+        set y [expr {$y + [lindex $member 2] / double([llength $group])}]
+      }
+      incr relay_buffers
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [lmap member $group {lindex $member 0}] \
+        -buffer_name clkrelay_$relay_buffers -net_name clkrelay_$relay_buffers \
+        -location [list [expr {($x + $driver_x) / 2.0 / $micron}] [expr {($y + $driver_y) / 2.0 / $micron}]]
+    }
+  }
+}
+
 detailed_placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Long clock nets
+# The port gates stand beside their macros, so a few upper nets of the core tree reach gates over
+# 1 mm apart, with up to 0.3 ns of slew at the typical corner and over the 0.5 ns limit at the
+# slow one. A net whose sinks see more than 0.35 ns at the slow corner gets a buffer for each
+# distant group of clock gates on either side of its driver, at the group's centre, or halfway
+# to a lone gate. Each gate heads branches that are balanced afterwards, so the added level
+# costs no skew, while a buffer inside one branch would.
+proc is_clock_gate {inst} {
+  string match "*dlclkp*" [[$inst getMaster] getName]
+}
+
+proc split_clock_net {net} {
+  global micron
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[is_clock_gate [$iterm getInst]]} {
+      lappend sinks $iterm
+    }
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set groups {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set side [expr {abs($y - $driver_y) >= abs($x - $driver_x) ?
+      ($y > $driver_y ? "north" : "south") : ($x > $driver_x ? "east" : "west")}]
+    dict lappend groups $side [list $iterm $x $y]
+  }
+  dict for {side members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1] / double([llength $members])}]
+      set y [expr {$y + [lindex $member 2] / double([llength $members])}]
+    }
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 300 * $micron} {
+      continue
+    }
+    if {[llength $members] == 1} {
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+    set pins [lmap member $members {
+      set iterm [lindex $member 0]
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    incr ::reach_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+      -buffer_name clkreach_$::reach_buffers -net_name clkreach_$::reach_buffers \
+      -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
+  }
+}
+
+set reach_buffers 0
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getITerms] eq ""} {
+    continue
+  }
+  set worst 0.0
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driven && $worst > 0.35} {
+    lappend slow_nets $net
+  }
+}
+foreach net $slow_nets {
+  split_clock_net $net
+}
+puts "long clock nets: [llength $slow_nets], $reach_buffers buffers added"
+detailed_placement
 estimate_parasitics -placement
 
 # Branches
@@ -56,9 +348,6 @@ estimate_parasitics -placement
 # hang from one tap. The tap is the highest net that leads to them alone, where delay can be
 # added without moving any other sink. The root gate's registers share the upper levels of
 # the core tree with the other gates, so they form several branches.
-proc is_clock_gate {inst} {
-  string match "*dlclkp*" [[$inst getMaster] getName]
-}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -219,8 +508,7 @@ dict for {root names} $shared {
     dict lappend by_net [[[$block findInst $name] findITerm CLK] getNet] [get_pins $name/CLK]
   }
   dict for {net pins} $by_net {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
-      -buffer_name clkbranch_$split -net_name clkbranch_$split
+    buffer_groups $pins 150 clkbranch
     incr split
   }
 }
@@ -304,6 +592,79 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 
 # Legal placement
 detailed_placement
+
+# Trim
+# Repair and legalization spread the delay chains, and some branches ended up to 0.3 ns later
+# than the rest. A branch more than 0.15 ns after its clock's mean at the slow corner loses the
+# delay cell of its chain that brings it nearest the mean.
+# Delay cells above a tap that drive nothing else, up to the first net with other loads
+proc chain_cells {net} {
+  set cells {}
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[string match "clkdelay_*" [$inst getName]]} {
+      lappend cells $inst
+    }
+    set input [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+    if {[llength [$net getITerms]] != 2} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc remove_clock_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+estimate_parasitics -placement
+set cell_delays {clkdlybuf4s50_1 0.90 clkdlybuf4s25_1 0.55 clkdlybuf4s15_1 0.40 clkbuf_2 0.24 clkbuf_1 0.16}
+set clock_means {}
+foreach clock {clk cfg_clk} {
+  set names {}
+  dict for {tap members} $branches {
+    if {[clock_port [$block findNet $tap]] eq $clock} {
+      lappend names {*}$members
+    }
+  }
+  dict set clock_means $clock [branch_arrival $names]
+}
+set trimmed 0
+dict for {tap names} $branches {
+  set net [$block findNet $tap]
+  set excess [expr {[branch_arrival $names] - [dict get $clock_means [clock_port $net]]}]
+  if {$excess <= 0.15} {
+    continue
+  }
+  set best ""
+  set best_error $excess
+  foreach cell [chain_cells $net] {
+    set delay [dict get $cell_delays [regsub {sky130_fd_sc_hd__} [[$cell getMaster] getName] {}]]
+    if {abs($excess - $delay) < $best_error} {
+      set best $cell
+      set best_error [expr {abs($excess - $delay)}]
+    }
+  }
+  if {$best ne ""} {
+    puts [format "branch %s is %+.3f ns from its clock's mean: %s taken out" $tap $excess [$best getName]]
+    remove_clock_buffer $best
+    incr trimmed
+  }
+}
+if {$trimmed} {
+  detailed_placement
+}
+
 check_placement -verbose
 global_connect
 check_constraints

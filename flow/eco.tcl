@@ -154,13 +154,8 @@ dict for {name offset} $late_gates {
 
 # Ports
 # Every switching port gets its own buffer, so that its load and drive do not depend on the
-# logic behind it. The clock ports' wires to their root buffers get repeaters.
-# The reset inputs are left as they are: their bound counts half a period of input delay
-# from the registers' mean arrival and leaves 0.14 ns for the wire, less than a buffer takes.
-set_dont_touch [get_nets {rst_n cfg_rst_n}]
+# logic behind it.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-unset_dont_touch [get_nets {rst_n cfg_rst_n}]
-repair_clock_nets
 
 # Long clock nets
 # A few leaf nets of the gated survivor clock reach decision registers beside both macro

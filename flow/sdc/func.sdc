@@ -96,7 +96,9 @@ set_output_delay {*}$core_clock -max 6.667 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets, bounded by the exceptions above
-set_input_delay {*}$core_clock -max 6.667 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
-set_input_delay {*}$config_clock -max 13.333 [get_ports cfg_rst_n]
-set_input_delay {*}$config_clock -min 0.0 [get_ports cfg_rst_n]
+# The board's resets are asynchronous, so they count from the clock port's edge and not from the
+# registers' arrival, which would leave the bound less than a buffer's delay for the wire.
+set_input_delay -clock clk -max 6.667 [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+set_input_delay -clock cfg_clk -max 13.333 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 0.0 [get_ports cfg_rst_n]
