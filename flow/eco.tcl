@@ -43,10 +43,10 @@ set before [net_pins]
 global_route -start_incremental
 
 # Late port registers
-# Once routed, the registers behind the sample buffer's length gate, which take smp_data,
-# arrive 0.22 ns after the core clock's mean at the slow corner, over the 0.2 ns that port
-# registers are held to. A gate whose port registers are more than 0.15 ns late loses the
-# last delay cell ahead of it, a clkbuf_1 or clkbuf_2 of about 0.17 ns.
+# Once routed, the registers behind the sample buffer's front and length gates, which take
+# smp_data, arrive up to 0.37 ns after the core clock's mean at the slow corner, over the
+# 0.2 ns that port registers are held to. A port register more than 0.15 ns late loses a
+# delay cell of the balancing chain above it.
 proc port_registers {} {
   set inputs [get_ports -filter "direction == input" {smp_* dec_* axi_*}]
   set outputs [get_ports -filter "direction == output" {smp_* dec_* axi_*}]
@@ -80,25 +80,6 @@ proc clock_mean {clock} {
   expr {$total / $count}
 }
 
-proc gate_above {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match "*dlclkp*" [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
 proc remove_clock_buffer {buffer} {
   global block
   set input [[$buffer findITerm A] getNet]
@@ -113,9 +94,63 @@ proc remove_clock_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
+# Delay cells of the balancing chains on a register's clock path, nearest first. The walk ends
+# above the first chain, where a net has other loads, and a chain that clocks more than 300
+# flip-flops is left alone.
+proc path_delay_cells {inst} {
+  set cells {}
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $cells
+    }
+    set in_chain [string match "clkdelay_*" [$driver getName]]
+    if {$in_chain} {
+      lappend cells $driver
+    }
+    set input [expr {[string match "*dlclkp*" [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+    if {[llength $cells] && [llength [$net getITerms]] != 2} {
+      return [lmap cell $cells {expr {[flops_below $cell] <= 300 ? $cell : [continue]}}]
+    }
+  }
+}
+
+# Flip-flops clocked through a cell, to keep chains that a large part of the block shares
+proc flops_below {inst} {
+  set count 0
+  set output [expr {[string match "*dlclkp*" [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    set master [$load getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && ![string match "*dlclkp*" [$master getName]]} {
+      incr count
+    } elseif {[$load findITerm X] ne "NULL" || [string match "*dlclkp*" [$master getName]]} {
+      incr count [flops_below $load]
+    }
+  }
+  return $count
+}
+
 set_case_analysis 0 [get_ports scan_en]
 set means [dict create clk [clock_mean clk] cfg_clk [clock_mean cfg_clk]]
-set late_gates {}
+set late {}
 foreach name [port_registers] {
   set pin [get_pins -quiet $name/CLK]
   if {$pin eq ""} {
@@ -127,28 +162,47 @@ foreach name [port_registers] {
     continue
   }
   set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
-  set gate [gate_above $inst]
-  if {$offset > 0.15 && $gate ne ""} {
-    dict set late_gates [$gate getName] $offset
+  if {$offset > 0.15} {
+    lappend late [list $offset $inst]
   }
 }
 unset_case_analysis [get_ports scan_en]
-dict for {name offset} $late_gates {
-  set gate [$block findInst $name]
-  set delay ""
-  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set delay [$iterm getInst]
+
+# The latest register of each chain decides which cell goes: the one that brings it nearest
+# its clock's mean, with at least 50 ps gained and no more than 0.15 ns early.
+set cell_delays {clkdlybuf4s50_1 0.90 clkdlybuf4s25_1 0.55 clkdlybuf4s15_1 0.40 clkbuf_2 0.24 clkbuf_1 0.16}
+set taken {}
+foreach entry [lsort -real -decreasing -index 0 $late] {
+  lassign $entry offset inst
+  set cells [path_delay_cells $inst]
+  set shared 0
+  foreach cell $cells {
+    if {[dict exists $taken [$cell getName]]} {
+      set shared 1
     }
   }
-  if {$delay ne "" && [string match "clkdelay_*" [$delay getName]] &&
-      [[$delay getMaster] getName] in {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}} {
-    puts [format "port registers of %s are %+.3f ns from their clock's mean: %s taken out" \
-      $name $offset [$delay getName]]
-    remove_clock_buffer $delay
+  if {$shared} {
+    continue
+  }
+  set best ""
+  set best_error [expr {$offset - 0.05}]
+  foreach cell $cells {
+    set delay [dict get $cell_delays [regsub {sky130_fd_sc_hd__} [[$cell getMaster] getName] {}]]
+    if {abs($offset - $delay) < $best_error && $offset - $delay >= -0.15} {
+      set best $cell
+      set best_error [expr {abs($offset - $delay)}]
+    }
+  }
+  if {$best ne ""} {
+    puts [format "port register %s is %+.3f ns from its clock's mean: %s taken out" \
+      [$inst getName] $offset [$best getName]]
+    foreach cell $cells {
+      dict set taken [$cell getName] 1
+    }
+    remove_clock_buffer $best
   } else {
-    puts [format "port registers of %s are %+.3f ns from their clock's mean, no delay cell to take out" \
-      $name $offset]
+    puts [format "port register %s is %+.3f ns from its clock's mean, no delay cell to take out" \
+      [$inst getName] $offset]
   }
 }
 
@@ -158,10 +212,11 @@ dict for {name offset} $late_gates {
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # Long clock nets
-# A few leaf nets of the gated survivor clock reach decision registers beside both macro
-# rows, over 1.5 mm apart, which gives 0.38 ns of slew at the typical corner against 0.15,
-# and some gates drive a lone buffer far away. Each distant group of sinks on either side of
-# the driver gets a buffer of its own, at its centre, or halfway to a lone sink.
+# The clock tree stage keeps leaves short, so this catches what routing made long: a leaf
+# into flip-flops that reaches 600 um from its driver, or a port gate whose lone SRAM clock
+# buffer stands 400 um or more away (up to 590 um, 0.6 ns of slew at the slow corner on
+# placement estimates). Each distant group of sinks on either side of the driver gets a
+# buffer of its own, at its centre, or halfway to a lone sink.
 proc split_clock_net {net} {
   global micron
   set driver ""
@@ -195,7 +250,7 @@ proc split_clock_net {net} {
     lassign [[$iterm getInst] getLocation] x y
     set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
   }
-  if {$far < 600 * $micron} {
+  if {$far < ($lone_macro_buffer ? 400 : 600) * $micron} {
     return
   }
   set groups {}
