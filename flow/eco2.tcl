@@ -164,15 +164,16 @@ puts "clock repeaters: $repeaters"
 detailed_placement
 
 # Setup and hold
-# The clock edits move registers earlier, so hold is repaired again. New nets have no
-# extracted wires, so timing is repaired on placement estimates, as in the first round. A
-# repair_design on the extracted wires was tried here and sized its long-wire buffers for pin
-# loads alone: their routed nets reached 2.9 ns of slew.
-estimate_parasitics -placement
+# The clock edits move registers earlier, so hold is repaired again, on the extracted wires.
+# Repaired on placement estimates with 80 ps of margin, three scan paths still missed hold by
+# up to 6 ps at ff in sign-off's minimum-RC extraction. The few new nets carry no extracted
+# wires, which makes their hold figures pessimistic. A repair_design on the extracted wires
+# was tried here and sized its long-wire buffers for pin loads alone: their routed nets
+# reached 2.9 ns of slew.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 2
 detailed_placement
 estimate_parasitics -placement
 report_eco "repaired"
