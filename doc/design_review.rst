@@ -27,7 +27,7 @@ First review
        keeps its own end state, so the forward pass stalls instead.
      - bench run ``test=backpressure`` (``dec_ready`` low for six sector
        times, checked bit-exact): passes on the RTL, and on the synthesized
-       and routed netlists in sign-off's gate simulation (runs 6 and 7)
+       and routed netlists in sign-off's gate simulation (runs 6 to 8)
    * - R2
      - Back-to-back sectors with the metric shift changed between them. The
        last symbols of one sector would take the next sector's shift.
@@ -35,7 +35,7 @@ First review
      - Settings are captured with the sector's first beat and travel with the
        first-symbol flag. Each stage takes its copy when the flag reaches it.
      - bench run ``test=settings``: passes on the RTL and on both netlists
-       (runs 6 and 7)
+       (runs 6 to 8)
    * - R3
      - ``cfg_rst_n`` falls just before the edge at which a sector takes its
        settings, so asynchronous clears give it a mix of old and default
@@ -44,7 +44,7 @@ First review
      - The registers that the core reads are cleared synchronously, after the
        synchronizer, on one edge.
      - bench run ``test=cfg_reset`` (reset in each cycle around a sector
-       start): passes on the RTL and on both netlists (runs 6 and 7). The
+       start): passes on the RTL and on both netlists (runs 6 to 8). The
        equivalence check proves the routed netlist equal to the synthesized
        one register by register, with each register's clock and reset.
    * - R4
@@ -55,19 +55,18 @@ First review
        past the end with ``STATUS.SHORT``, and writing stopped after 256 beats
        with ``STATUS.LONG``.
      - bench runs ``test=ratio`` and ``test=markers``: pass on the RTL and
-       on both netlists (runs 6 and 7)
+       on both netlists (runs 6 to 8)
    * - R5
      - Port registers on the always-on branch and behind two gates lie 0.4 ns
        from their clock's mean arrival, outside sign-off's window.
      - medium
      - Port registers are held within 0.2 ns of their clock's mean at every
        corner, as a skew group of their own.
-     - skew script on the routed block with extracted parasitics (run 7):
-       port registers within +0.206 ns of their clock's mean at the slow
-       corner and +0.095 ns at the fast one, so the slow corner misses by
-       6 ps (listed as open). After routing they had reached +0.234 ns; the
-       repair stage took a delay cell out ahead of the two late gates.
-       Sign-off's clocks check, with its 0.3 ns window, passes at 0.208 ns.
+     - skew script on the routed block with extracted parasitics (run 8):
+       port registers within +0.199 ns of their clock's mean at the slow
+       corner and +0.080 ns at the fast one, after both repair stages took
+       delay cells out above the late ones (run 7 missed by 6 ps at
+       +0.206 ns). Sign-off's clocks check passes at 0.176 ns.
    * - R6
      - The window register cannot sit at both sample-buffer read faces when
        they are 875 um apart.
@@ -76,7 +75,7 @@ First review
        the window register between them captures both.
      - slow-corner timing of the read-data to window paths on the routed
        block with extracted parasitics and the derated typical view: +3.55 ns
-       from ``u_sb0`` and +3.68 ns from ``u_sb1`` (run 7)
+       from ``u_sb0`` and +3.68 ns from ``u_sb1`` (run 7, not repeated on run 8)
    * - R7
      - ``addr1[7:4]`` of the 32x256 macro are on the south face, beside the
        write port.
@@ -84,7 +83,7 @@ First review
      - The pin-face check reads faces from the LEF, and the halos keep that
        face routable.
      - floorplan check in CI: passes. Global routing finished without
-       overflow and detailed routing without violations (runs 6 and 7).
+       overflow and detailed routing without violations (runs 6 to 8).
    * - R8
      - The clock pins stood under a survivor macro, so the root would detour
        about 250 um.
@@ -94,7 +93,8 @@ First review
        macros' positions.
      - floorplan check in CI (clock pins inside the gap): passes. Mean
        insertion delay on the routed block is 5.96 ns at the slow corner in
-       sign-off's measure (run 7).
+       sign-off's measure (run 7). Run 8's tree, with port repeaters and
+       regrouped leaves, has a mean of 7.14 ns at ss in sign-off's measure.
 
 Second review
 -------------
@@ -144,7 +144,7 @@ Second review
      - the constraints derate the macros late by 1.98 (1.10 times the
        measured ratio of 1.79), checked by a script against the Liberty
        files. Sign-off timing includes it and passes at every corner: +0.104
-       ns of setup at ss (run 7).
+       ns of setup at ss (run 7) and +0.083 ns (run 8).
    * - S4
      - A settings update needs several register writes, and a sector that
        starts between them decodes with a combination nobody programmed.

@@ -30,7 +30,7 @@ A chain passes when no compared bit differs and none is unknown. The flops
 start unknown, so the first bits out of each chain are not compared.
 
 On the placed netlist, on one written from the clock-tree database and on the
-routed netlist of run 7, all eight chains pass:
+routed netlist of run 8, all eight chains pass:
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +79,9 @@ response codes ``axi_bresp`` and ``axi_rresp``. It checks that:
 of each chain, which may be a data register without a reset.
 
 The report gives the time from which each output stays known. On the placed
-netlist the handshakes are known from the falling edge after the second edge
-of reset and the rest after the third, as the interface document gives:
+netlist of run 8 the handshakes are known from the third edge of their
+reset's clock and the logic's outputs from the fourth, as the interface
+document gives:
 
 .. list-table::
    :header-rows: 1
@@ -92,16 +93,19 @@ of reset and the rest after the third, as the interface document gives:
      - 6.667
      - 6.667
    * - ``smp_ready``, ``dec_valid``
-     - 26.666
-     - 26.666
+     - 39.999
+     - 39.999
+   * - ``dec_first``, ``dec_last``
+     - 53.332
+     - 53.332
    * - ``axi_awready``, ``axi_wready``
      - 13.333
-     - 39.999
-   * - ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``, ``dec_first``, ``dec_last``
-     - 39.999
-     - 39.999
+     - 66.665
+   * - ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
+     - 66.665
+     - 66.665
 
-The routed netlist of run 7 gives the same times as the placed one, and its
+The routed netlist of run 8 gives the same times as the placed one, and its
 ID read is taken at the fourth edge.
 
 The RTL is more optimistic than the gates where a register with an
@@ -220,8 +224,8 @@ The script fails when:
 Results
 ~~~~~~~
 
-On the routed netlist of run 7 (``final.v`` with ``final.spef``; 323 of
-51,691 driven nets carry no extracted parasitics, 0.6%) every pin is
+On the routed netlist of run 8 (``final.v`` with ``final.spef``; 326 of
+52,077 driven nets carry no extracted parasitics, 0.6%) every pin is
 annotated:
 
 .. list-table::
@@ -233,18 +237,22 @@ annotated:
      - Leakage (mW)
      - Total (mW)
    * - full load
-     - 15.636
-     - 21.011
+     - 17.098
+     - 21.560
      - 0.0002
-     - 36.647
+     - 38.659
    * - idle
-     - 0.496
-     - 0.310
+     - 0.717
+     - 0.394
      - 0.0002
-     - 0.806
+     - 1.111
 
-Idle is 2.20% of full load, against a limit of 15%. The macros read as on the
-placed netlist below, 2.661 mW at most.
+Idle is 2.87% of full load, against a limit of 15%, up from 2.20% (0.81 of
+36.6 mW) in run 7. Run 8's clock tree has more buffers (port repeaters and
+regrouped leaves), which is the likely cause; it was not measured apart. The macros read as on the placed netlist below, 2.661 mW at most.
+
+The placed-netlist figures below are from an earlier pass and were not
+repeated on run 8.
 
 On the placed netlist (``3_place.v``, without parasitics, so with pin
 capacitance only) every pin is annotated and the full-load window is 6,732

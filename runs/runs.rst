@@ -102,3 +102,13 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - 0
      - 0.330
      - :doc:`r07_post_route_repair`
+   * - 8
+     - 6
+     - RTL freeze, clock tree for slew, two repair stages, GDS, sign-off
+     - +0.083
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 0.335
+     - :doc:`r08_reset_sync_and_clock_tree`
