@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all celllist srams synth floorplan place cts groute droute eco eco2 final gds views check-floorplan listing \
+.PHONY: all celllist srams synth floorplan place cts groute droute eco eco2 eco3 final gds views check-floorplan listing \
   gated-share clock-skew early ci derate signoff check-final listing-final gated-share-final \
   clock-skew-final scan-shift reset-x power clean FORCE
 all: place
@@ -45,6 +45,7 @@ $(WORK)/stamp/droute.sha: flow/setup.tcl flow/droute.tcl
 $(WORK)/stamp/extract.sha: flow/setup.tcl flow/extract.tcl
 $(WORK)/stamp/eco.sha: flow/setup.tcl flow/eco.tcl flow/sdc/func.sdc
 $(WORK)/stamp/eco2.sha: flow/setup.tcl flow/eco2.tcl flow/eco_procs.tcl flow/sdc/func.sdc
+$(WORK)/stamp/eco3.sha: flow/setup.tcl flow/eco3.tcl flow/eco_procs.tcl flow/sdc/func.sdc
 $(WORK)/stamp/final.sha: flow/setup.tcl flow/finish.tcl flow/sdc/func.sdc
 $(WORK)/stamp/gds.sha: scripts/gds.py
 $(WORK)/stamp/views.sha: flow/views.tcl flow/sdc/func.sdc
@@ -124,9 +125,16 @@ eco2: $(BUILD)/5_4_eco2.odb
 $(BUILD)/5_4_eco2.odb: $(BUILD)/5_3_eco.odb $(WORK)/stamp/eco2.sha
 	$(ROUTE) -log $(WORK)/logs/5_4_eco2.log flow/eco2.tcl
 
+# Electrical repair on the extracted wires, slew and load capacitance, in two rounds
+eco3: $(BUILD)/5_6_eco4.odb
+$(BUILD)/5_5_eco3.odb: $(BUILD)/5_4_eco2.odb $(WORK)/stamp/eco3.sha
+	ECO_ROUND=1 ECO_IN=5_4_eco2 ECO_OUT=5_5_eco3 $(ROUTE) -log $(WORK)/logs/5_5_eco3.log flow/eco3.tcl
+$(BUILD)/5_6_eco4.odb: $(BUILD)/5_5_eco3.odb $(WORK)/stamp/eco3.sha
+	ECO_ROUND=2 ECO_IN=5_5_eco3 ECO_OUT=5_6_eco4 $(ROUTE) -log $(WORK)/logs/5_6_eco4.log flow/eco3.tcl
+
 # Fill, final database, DEF, netlist and parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/5_4_eco2.odb $(WORK)/stamp/final.sha $(SRAM_LEF_COPIES)
+$(BUILD)/final.odb: $(BUILD)/5_6_eco4.odb $(WORK)/stamp/final.sha $(SRAM_LEF_COPIES)
 	$(OPENROAD) -log $(WORK)/logs/6_final.log flow/finish.tcl
 	IMAGE_ODB=$@ IMAGE_PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl > $(WORK)/logs/6_final_image.log 2>&1

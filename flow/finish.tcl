@@ -1,7 +1,7 @@
 # Filler cells, final database, netlist and timing on extracted parasitics
 set start [clock seconds]
 source flow/setup.tcl
-read_db $build/5_4_eco2.odb
+read_db $build/5_6_eco4.odb
 set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 set_propagated_clock [all_clocks]

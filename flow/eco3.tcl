@@ -1,0 +1,346 @@
+# Electrical repair on the routed wires: slew and load capacitance
+# One round reads a routed database and its own extraction, repairs, reroutes the changed nets
+# and extracts again. ECO_ROUND numbers the round, ECO_IN and ECO_OUT name its stages.
+set start [clock seconds]
+source flow/setup.tcl
+source flow/eco_procs.tcl
+set round $::env(ECO_ROUND)
+set stage_in $::env(ECO_IN)
+set stage_out $::env(ECO_OUT)
+read_db $build/$stage_in.odb
+set ::clock_tree_built 1
+read_constraints flow/sdc/func.sdc
+restrict_cells
+set_routing
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# The earlier repair stages sized drivers on placement estimates, before antenna repair hung
+# diodes on the long nets. On their extracted wires about 150 data nets had a load slew over
+# 0.42 ns at the slow corner, and one SRAM read pin drove more than its capacitance limit.
+# Sign-off's extraction read up to 65 ps more slew than this one on the same nets, so a net
+# is repaired above 0.42 ns, to 0.38 ns, which leaves sign-off's limit of 0.5 ns its margin.
+# The first round left 12 nets over the level, the loads of its stronger cells and a few
+# rerouted nets, so a second round repeats it on the first round's extraction.
+set repair_above 0.42
+set repair_to 0.38
+set macro_cap_share 0.8
+# The SRAM views' limit on their read pins
+set macro_cap_limit 27.56e-15
+read_spef $build/$stage_in.spef
+report_eco "$stage_in"
+remove_fillers
+global_route -start_incremental
+
+# Worst slew at any load of a net, at whichever corner is worst
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Data nets over the level, worst first, each with its driving pin
+proc slow_nets {level} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set slew [net_slew $net]
+    if {$slew > $level} {
+      lappend found [list $slew $net $driver]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $found]
+}
+
+# Stronger cells of the driver's own function, smallest first: the same name with a higher drive
+# number, and for a buffer the clock buffers as well. The filtered libraries hold only the
+# cell list's cells.
+proc stronger_cells {master} {
+  if {![regexp {^(sky130_fd_sc_hd__)(.*)_(\d+)$} $master -> prefix base size]} {
+    return {}
+  }
+  set bases [expr {$base in {buf clkbuf} ? {buf clkbuf} : [list $base]}]
+  set cells {}
+  foreach family $bases {
+    foreach cell [get_lib_cells -quiet */${prefix}${family}_*] {
+      set name [get_name $cell]
+      if {![regexp "^${prefix}${family}_(\\d+)\$" $name -> drive]} {
+        continue
+      }
+      if {[get_property $cell dont_use] || [dict exists $cells $name]} {
+        continue
+      }
+      if {$family eq $base && $drive <= $size} {
+        continue
+      }
+      dict set cells $name [get_property $cell area]
+    }
+  }
+  return [dict keys [lsort -real -stride 2 -index 1 $cells]]
+}
+
+set changed {}
+set buffers 0
+proc add_buffer {net location} {
+  global buffers round
+  incr buffers
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_8 \
+    -buffer_name slewbuf${round}_$buffers -net_name slewnet${round}_$buffers -location $location
+}
+set names {}
+foreach inst [$block getInsts] {
+  dict set names [$inst getName] 1
+}
+
+# SRAM read pins over their capacitance limit
+# A buffer beside the pin takes the net, so the macro drives only that buffer's input.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set load [sta::Net_capacitance [get_nets [$net getName]] [sta::find_scene slow] max]
+    if {$load < $macro_cap_share * $macro_cap_limit} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+    puts [format "%s/%s drives %.1f fF (limit %.1f): buffer at %s" [$inst getName] \
+      [[$iterm getMTerm] getName] [expr {$load * 1e15}] [expr {$macro_cap_limit * 1e15}] $location]
+    add_buffer $net $location
+    incr macro_buffers
+  }
+}
+
+# Late port-register leaves
+# Stronger flops load the clock leaves, and the leaves of resized cells are rerouted, which moved
+# the clock means by a few picoseconds: in the first trial of this stage four sample-buffer
+# registers on a free leaf came out +0.200 ns from the core clock's mean, at the limit of the
+# port-register check. Their branch has no delay cell of its own to take out. A port
+# register more than 0.18 ns late gets its leaf driver at the largest clock buffer, which
+# measured 16 ps earlier on those registers.
+set_case_analysis 0 [get_ports scan_en]
+set means [dict create clk [clock_mean clk] cfg_clk [clock_mean cfg_clk]]
+set leaves 0
+foreach name [port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set clock [get_property [lindex [get_property $pin clocks] 0] full_name]
+  if {[string match "*dlclkp*" [[$inst getMaster] getName]] || ![dict exists $means $clock]} {
+    continue
+  }
+  set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+  if {$offset <= 0.18} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set leaf [$iterm getInst]
+    set master [[$leaf getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master -> size] && $size < 16} {
+      replace_cell [$leaf getName] sky130_fd_sc_hd__clkbuf_16
+      dict set changed [$leaf getName] 1
+      incr leaves
+      puts [format "port register %s is %+.3f ns from its clock's mean: leaf %s %s -> clkbuf_16" \
+        $name $offset [$leaf getName] $master]
+    }
+  }
+}
+unset_case_analysis [get_ports scan_en]
+puts "port-register leaves resized: $leaves"
+
+# Stronger drivers
+# Resizing keeps each net's extracted wires, so the timer judges each step on them. A driver
+# takes the smallest stronger cell that brings its net to the target. Stronger cells load the
+# nets ahead of them, so the search is repeated on the new figures.
+set resized 0
+set unfixed {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set unfixed {}
+  set nets [slow_nets $repair_above]
+  puts "pass $pass: [llength $nets] nets over $repair_above ns"
+  if {![llength $nets]} {
+    break
+  }
+  foreach entry $nets {
+    lassign $entry slew net driver
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      lappend unfixed $entry
+      continue
+    }
+    set fixed 0
+    foreach cell [stronger_cells $master] {
+      replace_cell [$inst getName] $cell
+      set now [net_slew $net]
+      if {$now <= $repair_to} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      incr resized
+      dict set changed [$inst getName] 1
+      puts [format "%s %s -> %s: %.3f -> %.3f ns" [$inst getName] $master $cell $slew $now]
+    } else {
+      replace_cell [$inst getName] $master
+      lappend unfixed $entry
+    }
+  }
+}
+
+# Buffers
+# A net that no stronger driver brings to the target (the largest flops, delay cells, nets
+# that already have the strongest cell of their kind) gets a buffer beside its driver, which
+# takes the net and its diodes. The new nets have no extracted wires until this stage
+# extracts its own.
+foreach entry $unfixed {
+  lassign $entry slew net driver
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock]} {
+    puts [format "%s: %.3f ns from an SRAM pin, left" [$net getName] $slew]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  puts [format "%s (%s): %.3f ns, buffered" [$net getName] [[$inst getMaster] getName] $slew]
+  add_buffer $net [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+}
+puts "resized $resized drivers, added $buffers buffers ($macro_buffers at SRAM pins)"
+foreach inst [$block getInsts] {
+  if {![dict exists $names [$inst getName]]} {
+    dict set changed [$inst getName] 1
+  }
+}
+
+# Placement
+# Only the resized and new cells move: the others are locked around the legalizer.
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_eco "resized"
+
+# Hold, should the stronger cells have cut into it
+if {[sta::worst_slack -min] < 0.03} {
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin 0.06 -max_buffer_percent 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      dict set changed [$inst getName] 1
+    }
+  }
+  report_eco "hold repaired"
+}
+estimate_parasitics -placement
+global_route -end_incremental -congestion_report_file $work/reports/${stage_out}_congestion.rpt
+
+# Routing
+# Each changed cell's nets lose their wires and are routed again.
+global_connect
+set rerouted {}
+dict for {name flag} $changed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "nets rerouted: [dict size $rerouted]"
+
+set route_args [list -output_drc $work/reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set violations [check_antennas -report_file $work/reports/${stage_out}_antennas_$pass.txt]
+  puts "antenna pass $pass: $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_route {*}$route_args
+}
+if {![design_is_routed]} {
+  utl::error FLW 44 "nets left unrouted after the electrical repair"
+}
+
+check_constraints
+write_db $build/$stage_out.odb
+
+# Slew and timing on the repaired wires
+# The database is written first, since extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$stage_out.spef
+read_spef $build/$stage_out.spef
+report_eco "electrical repair, round $round"
+set left [slow_nets $repair_above]
+puts "nets over $repair_above ns after the repair: [llength $left]"
+foreach entry [lrange $left 0 19] {
+  lassign $entry slew net driver
+  puts [format "  %.3f ns %s (%s)" $slew [$net getName] [[[$driver getInst] getMaster] getName]]
+}
+set_case_analysis 0 [get_ports scan_en]
+report_stage $stage_out
+set channel [open $work/reports/$stage_out.txt a]
+puts $channel [format "nets over %.2f ns of slew: %d" $repair_above [llength $left]]
+puts $channel [format "run time %d s" [expr {[clock seconds] - $start}]]
+close $channel
