@@ -62,11 +62,12 @@ First review
      - medium
      - Port registers are held within 0.2 ns of their clock's mean at every
        corner, as a skew group of their own.
-     - skew script on the routed block with extracted parasitics (run 8):
-       port registers within +0.199 ns of their clock's mean at the slow
-       corner and +0.080 ns at the fast one, after both repair stages took
-       delay cells out above the late ones (run 7 missed by 6 ps at
-       +0.206 ns). Sign-off's clocks check passes at 0.176 ns.
+     - skew script on the routed block with extracted parasitics (run 9):
+       port registers within +0.190 ns of their clock's mean at the slow
+       corner and +0.079 ns at the fast one, after the repair stages took
+       delay cells out above the late ones and gave one late leaf the
+       largest clock buffer (run 7 missed by 6 ps at +0.206 ns, run 8 read
+       +0.199 ns). Sign-off's clocks check passes at 0.174 ns.
    * - R6
      - The window register cannot sit at both sample-buffer read faces when
        they are 875 um apart.

@@ -30,7 +30,7 @@ A chain passes when no compared bit differs and none is unknown. The flops
 start unknown, so the first bits out of each chain are not compared.
 
 On the placed netlist, on one written from the clock-tree database and on the
-routed netlist of run 8, all eight chains pass:
+routed netlists of runs 8 and 9, all eight chains pass:
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,8 @@ document gives:
      - 66.665
      - 66.665
 
-The routed netlist of run 8 gives the same times as the placed one, and its
-ID read is taken at the fourth edge.
+The routed netlists of runs 8 and 9 give the same times as the placed one,
+and their ID read is taken at the fourth edge.
 
 The RTL is more optimistic than the gates where a register with an
 asynchronous clear sees a clock edge while its clear is still unknown. The RTL
@@ -224,8 +224,8 @@ The script fails when:
 Results
 ~~~~~~~
 
-On the routed netlist of run 8 (``final.v`` with ``final.spef``; 326 of
-52,077 driven nets carry no extracted parasitics, 0.6%) every pin is
+On the routed netlist of run 9 (``final.v`` with ``final.spef``; 326 of
+52,103 driven nets carry no extracted parasitics, 0.6%) every pin is
 annotated:
 
 .. list-table::
@@ -237,22 +237,26 @@ annotated:
      - Leakage (mW)
      - Total (mW)
    * - full load
-     - 17.098
-     - 21.560
+     - 17.153
+     - 21.574
      - 0.0002
-     - 38.659
+     - 38.727
    * - idle
-     - 0.717
-     - 0.394
+     - 0.723
+     - 0.395
      - 0.0002
-     - 1.111
+     - 1.118
 
-Idle is 2.87% of full load, against a limit of 15%, up from 2.20% (0.81 of
-36.6 mW) in run 7. Run 8's clock tree has more buffers (port repeaters and
-regrouped leaves), which is the likely cause; it was not measured apart. The macros read as on the placed netlist below, 2.661 mW at most.
+Idle is 2.89% of full load, against a limit of 15%. Run 8 read 2.87% (1.111
+of 38.659 mW) and run 7 2.20% (0.81 of 36.6 mW). Run 8's clock tree has more
+buffers than run 7's (port repeaters and regrouped leaves), which is the
+likely cause of that step; it was not measured apart. Run 9's stronger
+drivers add 0.07 mW at full load. The macros read 2.661 mW at most
+(``u_sv0`` to ``u_sv4``), 0.85 mW for the sample buffers and 0.36 mW for the
+reorder macro, as estimates from the typical view.
 
 The placed-netlist figures below are from an earlier pass and were not
-repeated on run 8.
+repeated on runs 8 and 9.
 
 On the placed netlist (``3_place.v``, without parasitics, so with pin
 capacitance only) every pin is annotated and the full-load window is 6,732

@@ -112,3 +112,13 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - 0
      - 0.335
      - :doc:`r08_reset_sync_and_clock_tree`
+   * - 9
+     - 6
+     - electrical repair in two rounds, GDS, sign-off: SIGNOFF PASS
+     - +0.072
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r09_electrical_repair`

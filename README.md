@@ -11,39 +11,38 @@ is a flat sky130 block (`sky130_fd_sc_hd` and the kit's SRAM macros) at
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. It has been taken from the frozen RTL to a
-routed, filled GDS, and `signoff run` has been run on it in full, in both
-modes and at every corner: verdict SIGNOFF OPEN (28 checks pass; electrical is
-open), with every failing item listed in `signoff/pending` and summarised
-below. Every figure names the run that gave it; the records are in `runs/`.
-Run 8 comes from the RTL of commit f08a9cb and the flow of the commit that
-adds this README text.
+The block is **signed off**: on the routed, filled GDS of run 9, a whole
+`signoff run` in both modes and at every corner gives SIGNOFF PASS (29 checks
+pass; frozen, rebuilt, levels, faults and record do not apply), with nothing
+in `signoff/pending`. Every own check below passes too. Every figure names
+the run that gave it; the records are in `runs/`. Run 9 comes from the RTL
+of commit f08a9cb and the flow of the commit that adds this README text.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.083 ns at ss, +3.020 ns at tt, +4.202 ns at ff, `func` | run 8, sign-off |
-| Configuration clock | 37.5 MHz, edge-aligned with `clk` | timed with `clk` as related clocks | run 8, sign-off |
-| Hold | 50 ps uncertainty, every corner | +0.015 ns at ff, +0.080 ns at tt, +0.371 ns at ss, both modes | run 8, sign-off |
-| Shift mode | 25 MHz tester clock on both ports | setup +13.057 ns at ss; hold as in `func` | run 8, sign-off |
+| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.072 ns at ss, +3.014 ns at tt, +4.198 ns at ff, `func` | run 9, sign-off |
+| Configuration clock | 37.5 MHz, edge-aligned with `clk` | timed with `clk` as related clocks | run 9, sign-off |
+| Hold | 50 ps uncertainty, every corner | +0.019 ns at ff, +0.086 ns at tt, +0.375 ns at ss, both modes | run 9, sign-off |
+| Shift mode | 25 MHz tester clock on both ports | setup +13.107 ns at ss; hold as in `func` | run 9, sign-off |
 | Throughput | at most 560 cycles a sector | 520 cycles | bench `test=workload` |
 | Phase offsets | 6 to 8, nearest to 37,000 instances | P = 6: 43,542 cells after synthesis | run 3 |
-| Instances | about 37,000 | 51,818 placed standard cells without fill, taps and diodes; 43,536 after synthesis in sign-off's count | run 8 |
-| Outline | 1.6:1, 45% starting utilization | 2,587 um x 1,617 um die; 47.9% utilization routed (`make check-final`) | run 8 |
-| Flip-flops behind clock gates | at least 92% | 98.3% of 1,914 (`make gated-share-final`) | run 8 |
-| Cell list | no excluded instance | 0 of 352,190 instances outside the list, fill and taps included (`make listing-final`) | run 8 |
-| Clock skew | within 0.6 ns over both clocks | 0.541 ns at ss, 0.244 ns at ff (`make clock-skew-final`) | run 8 |
-| Port registers | within 0.2 ns of their clock's mean (review finding R5) | +0.199 ns at ss, +0.080 ns at ff (`make clock-skew-final`); sign-off's clocks check passes at 0.176 ns | run 8 |
-| Clock-pin slew | sign-off's 150 ps at tt | 118 ps at tt, none of 1,914 pins over | run 8, sign-off |
-| Slew and load | 0.5 ns, Liberty's load limits | **53 pins over 0.5 ns at ss, worst 0.612 ns**; `u_ro.u_mem/dout1[28]` **34.9 fF against 27.56 fF** | run 8, sign-off |
-| Scan | eight chains, lengths within one | 8 chains of 239 and 240; shift simulation passes (`make scan-shift`) | run 8 |
-| Reset | no control output unknown after reset | 11 control outputs known at every edge from the fourth after release, the first that can carry a transfer, on the RTL and the routed netlist (`make reset-x`) | run 8 |
-| Power at full load | | 54.4 mW (macros 15.4 mW), tt | run 8, sign-off |
-| Idle power | at most 15% of full load (standard cells) | 2.87% (1.11 of 38.7 mW; 326 of 52,077 driven nets without extracted parasitics) (`make power`) | run 8 |
-| SRAM power | at most 4 mW a macro (estimate) | 2.66 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 8 |
-| Static IR drop | within 3% per rail | 0.013% (0.23 mV) on VPWR, 0.017% (0.31 mV) on VGND, fed over the met5 pins | run 8, sign-off |
-| DRC, LVS, antennas | clean | DRC clean (236 rules), LVS clean, no antenna violation, no router violation | run 8, sign-off |
-| Gate simulation | the bench on both netlists | 24 of 24 runs pass, R1 to R4 included | run 8, sign-off |
-| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of 599 lines and 192 branches; 27 of 30 and 18 of 20 mutants caught | run 8, sign-off |
+| Instances | about 37,000 | 51,844 placed standard cells without fill, taps and diodes; 43,536 after synthesis in sign-off's count | run 9 |
+| Outline | 1.6:1, 45% starting utilization | 2,587 um x 1,617 um die; 47.9% utilization routed (`make check-final`) | run 9 |
+| Flip-flops behind clock gates | at least 92% | 98.3% of 1,914 (`make gated-share-final`) | run 9 |
+| Cell list | no excluded instance | 0 of 352,112 instances outside the list, fill and taps included (`make listing-final`) | run 9 |
+| Clock skew | within 0.6 ns over both clocks | 0.554 ns at ss, 0.241 ns at ff (`make clock-skew-final`) | run 9 |
+| Port registers | within 0.2 ns of their clock's mean (review finding R5) | +0.190 ns at ss, +0.079 ns at ff (`make clock-skew-final`); sign-off's clocks check passes at 0.174 ns | run 9 |
+| Clock-pin slew | sign-off's 150 ps at tt | 117 ps at tt, none of 1,914 pins over | run 9, sign-off |
+| Slew and load | 0.5 ns, Liberty's load limits | 0.424 ns worst at ss (an SRAM address pin), no pin over; 19.2 fF worst SRAM read pin against 27.56 fF | run 9, sign-off |
+| Scan | eight chains, lengths within one | 8 chains of 239 and 240; shift simulation passes (`make scan-shift`) | run 9 |
+| Reset | no control output unknown after reset | 11 control outputs known at every edge from the fourth after release, the first that can carry a transfer, on the RTL and the routed netlist (`make reset-x`) | run 9 |
+| Power at full load | | 54.5 mW (macros 15.4 mW), tt | run 9, sign-off |
+| Idle power | at most 15% of full load (standard cells) | 2.89% (1.12 of 38.7 mW; 326 of 52,103 driven nets without extracted parasitics) (`make power`) | run 9 |
+| SRAM power | at most 4 mW a macro (estimate) | 2.66 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 9 |
+| Static IR drop | within 3% per rail | 0.013% (0.23 mV) on VPWR, 0.017% (0.31 mV) on VGND, fed over the met5 pins | run 9, sign-off |
+| DRC, LVS, antennas | clean | DRC clean (236 rules), LVS clean, no antenna violation, no router violation | run 9, sign-off |
+| Gate simulation | the bench on both netlists | 24 of 24 runs pass, R1 to R4 included | run 9, sign-off |
+| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of 599 lines and 192 branches; 27 of 30 and 18 of 20 mutants caught | run 9, sign-off |
 
 ## Using it
 
@@ -65,7 +64,7 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks; the model's self-test; synthesis, floorplan and placement; the floorplan and scan check; `signoff run --early` on the placed database; the cell listing; the clock-gated share |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and every own check below; fails if any of them fails |
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `eco`, `eco2`, `final`, `gds` | the flow stages, each saving its database under `build/kvtr_engine/` |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `eco`, `eco2`, `eco3`, `final`, `gds` | the flow stages, each saving its database under `build/kvtr_engine/` (`eco3` runs the electrical repair twice) |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make check-floorplan`, `check-final` | utilization, outline, keep-outs, pin sides, macro orientation, clock pins, chains and routing layers, on the placed and the final database |
 | `make listing`, `listing-final` | every instance by cell, none outside the cell list |
@@ -83,25 +82,24 @@ CI.
 
 Closed: the specification, interface and review table; the reference model
 and cases; the full-size RTL, now frozen; the testbench with twelve runs;
-constraints for both modes; the flow from synthesis through routing, two
-post-route repair stages, fill and GDS, with the hand-off views;
-`make signoff`. On the routed block of run 8, every sign-off check but
-electrical passes: slack (setup and hold, both modes, every corner), clocks,
-crossings, DRC, LVS, antennas, routing, IR drop, power, gate simulation,
-equivalence, structure and the RTL match. Every own check passes:
-utilization and outline, cell listing, clock-gated share, clock skew and
-port registers, scan shift, four-state reset, idle and per-macro power.
+constraints for both modes; the flow from synthesis through routing, three
+post-route repair stages (the third, electrical, run in two rounds), fill and
+GDS, with the hand-off views; `make signoff`. On the routed block of run 9
+every sign-off check passes: slack (setup and hold, both modes, every
+corner), electrical (slew, load and fanout), clocks, crossings, DRC, LVS,
+antennas, routing, IR drop, power, gate simulation, equivalence, structure
+and the RTL match. Every own check passes: utilization and outline, cell
+listing, clock-gated share, clock skew and port registers, scan shift,
+four-state reset, idle and per-macro power.
 
-Open, each listed with its figure in `signoff/pending` and explained in
-`runs/r08_reset_sync_and_clock_tree.rst`:
+Margins that stay thin, each in `runs/r09_electrical_repair.rst`:
 
-- 53 pins over the 0.5 ns slew limit at ss, worst 0.612 ns. They are long
-  data nets sized on placement estimates before antenna repair added diodes.
-  A repair on the extracted wires sized its buffers for pin loads alone and
-  made it worse, so it was not kept.
-- `u_ro.u_mem/dout1[28]` drives 34.9 fF, over the macro's 27.56 fF limit, at
-  every corner.
-- The port registers are within the 0.2 ns limit by 1 ps at ss.
+- setup at ss is +0.072 ns and hold at ff +0.019 ns in sign-off;
+- the port registers are 10 ps inside the 0.2 ns limit at ss;
+- the macro paths and macro power rest on the SRAMs' typical view only, so
+  sign-off marks them as estimates;
+- the flow's own extraction reads up to 65 ps less slew than sign-off's on
+  long nets, which the electrical repair allows for with its 0.42 ns level.
 
 ## RTL freeze
 
