@@ -77,7 +77,13 @@ max = 560
 figure = "macro_area_um2"
 min = 1588000
 
-# Nine SRAM macros at 4 mW each; each macro's own figure is checked by the project
+# Eight SRAM macros at six phase offsets, 4 mW each; each macro's own figure is checked by the project
 [[goal]]
 figure = "macro_power_mw"
-max = 36.0
+max = 32.0
+
+# Outline fixed at RTL freeze: 45% utilization at 1.6:1, cells with scan flops and macros over the
+# core, a 2,587.2 um x 1,617 um die
+[[goal]]
+figure = "die_area_um2"
+max = 4184000
