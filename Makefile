@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all celllist srams synth floorplan place cts groute droute eco eco2 eco3 final gds views check-floorplan listing \
+.PHONY: all celllist srams synth floorplan place cts groute droute route-repair clock-trim electrical-repair final gds views check-floorplan listing \
   gated-share clock-skew early ci derate signoff check-final listing-final gated-share-final \
   clock-skew-final scan-shift reset-x power clean FORCE
 all: place
@@ -42,11 +42,11 @@ $(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/s
 $(WORK)/stamp/cts.sha: flow/setup.tcl flow/cts.tcl flow/sdc/func.sdc
 $(WORK)/stamp/groute.sha: flow/setup.tcl flow/groute.tcl flow/sdc/func.sdc
 $(WORK)/stamp/droute.sha: flow/setup.tcl flow/droute.tcl
-$(WORK)/stamp/extract.sha: flow/setup.tcl flow/extract.tcl
-$(WORK)/stamp/eco.sha: flow/setup.tcl flow/eco.tcl flow/sdc/func.sdc
-$(WORK)/stamp/eco2.sha: flow/setup.tcl flow/eco2.tcl flow/eco_procs.tcl flow/sdc/func.sdc
-$(WORK)/stamp/eco3.sha: flow/setup.tcl flow/eco3.tcl flow/eco_procs.tcl flow/sdc/func.sdc
-$(WORK)/stamp/final.sha: flow/setup.tcl flow/finish.tcl flow/sdc/func.sdc
+$(WORK)/stamp/extract.sha: flow/setup.tcl flow/parasitics.tcl flow/extract.tcl
+$(WORK)/stamp/route_repair.sha: flow/setup.tcl flow/parasitics.tcl flow/route_procs.tcl flow/route_repair.tcl flow/sdc/func.sdc
+$(WORK)/stamp/clock_trim.sha: flow/setup.tcl flow/parasitics.tcl flow/route_procs.tcl flow/clock_trim.tcl flow/sdc/func.sdc
+$(WORK)/stamp/electrical_repair.sha: flow/setup.tcl flow/parasitics.tcl flow/route_procs.tcl flow/electrical_repair.tcl flow/sdc/func.sdc
+$(WORK)/stamp/final.sha: flow/setup.tcl flow/parasitics.tcl flow/finish.tcl flow/sdc/func.sdc
 $(WORK)/stamp/gds.sha: scripts/gds.py
 $(WORK)/stamp/views.sha: flow/views.tcl flow/sdc/func.sdc
 
@@ -112,29 +112,32 @@ droute: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(WORK)/stamp/droute.sha
 	$(ROUTE) -log $(WORK)/logs/5_2_route.log flow/droute.tcl
 
-# Repair on extracted parasitics: port buffers, long clock nets, slew, setup and hold
-eco: $(BUILD)/5_3_eco.odb
-$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb $(WORK)/stamp/extract.sha
-	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(WORK)/logs/5_2_extract.log flow/extract.tcl
+# Parasitics of the routed database, as sign-off extracts them at the slow and fast corners
+$(BUILD)/5_2_route.max.spef: $(BUILD)/5_2_route.odb $(WORK)/stamp/extract.sha
+	$(OPENROAD) -log $(WORK)/logs/5_2_extract.log flow/extract.tcl
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(WORK)/stamp/eco.sha
-	$(ROUTE) -log $(WORK)/logs/5_3_eco.log flow/eco.tcl
+# Post-route repair: late port registers, port buffers, long clock nets, slew, setup and hold
+route-repair: $(BUILD)/5_3_route_repair.odb
+$(BUILD)/5_3_route_repair.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.max.spef $(WORK)/stamp/route_repair.sha
+	$(ROUTE) -log $(WORK)/logs/5_3_route_repair.log flow/route_repair.tcl
 
-# Second clock trim on the first round's extracted wires
-eco2: $(BUILD)/5_4_eco2.odb
-$(BUILD)/5_4_eco2.odb: $(BUILD)/5_3_eco.odb $(WORK)/stamp/eco2.sha
-	$(ROUTE) -log $(WORK)/logs/5_4_eco2.log flow/eco2.tcl
+# Clock trim on the repaired wires: clock means, late port registers, clock repeaters
+clock-trim: $(BUILD)/5_4_clock_trim.odb
+$(BUILD)/5_4_clock_trim.odb: $(BUILD)/5_3_route_repair.odb $(WORK)/stamp/clock_trim.sha
+	$(ROUTE) -log $(WORK)/logs/5_4_clock_trim.log flow/clock_trim.tcl
 
 # Electrical repair on the extracted wires, slew and load capacitance, in two rounds
-eco3: $(BUILD)/5_6_eco4.odb
-$(BUILD)/5_5_eco3.odb: $(BUILD)/5_4_eco2.odb $(WORK)/stamp/eco3.sha
-	ECO_ROUND=1 ECO_IN=5_4_eco2 ECO_OUT=5_5_eco3 $(ROUTE) -log $(WORK)/logs/5_5_eco3.log flow/eco3.tcl
-$(BUILD)/5_6_eco4.odb: $(BUILD)/5_5_eco3.odb $(WORK)/stamp/eco3.sha
-	ECO_ROUND=2 ECO_IN=5_5_eco3 ECO_OUT=5_6_eco4 $(ROUTE) -log $(WORK)/logs/5_6_eco4.log flow/eco3.tcl
+electrical-repair: $(BUILD)/5_6_electrical_2.odb
+$(BUILD)/5_5_electrical_1.odb: $(BUILD)/5_4_clock_trim.odb $(WORK)/stamp/electrical_repair.sha
+	REPAIR_ROUND=1 REPAIR_IN=5_4_clock_trim REPAIR_OUT=5_5_electrical_1 \
+	  $(ROUTE) -log $(WORK)/logs/5_5_electrical_1.log flow/electrical_repair.tcl
+$(BUILD)/5_6_electrical_2.odb: $(BUILD)/5_5_electrical_1.odb $(WORK)/stamp/electrical_repair.sha
+	REPAIR_ROUND=2 REPAIR_IN=5_5_electrical_1 REPAIR_OUT=5_6_electrical_2 \
+	  $(ROUTE) -log $(WORK)/logs/5_6_electrical_2.log flow/electrical_repair.tcl
 
 # Fill, final database, DEF, netlist and parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/5_6_eco4.odb $(WORK)/stamp/final.sha $(SRAM_LEF_COPIES)
+$(BUILD)/final.odb: $(BUILD)/5_6_electrical_2.odb $(WORK)/stamp/final.sha $(SRAM_LEF_COPIES)
 	$(OPENROAD) -log $(WORK)/logs/6_final.log flow/finish.tcl
 	IMAGE_ODB=$@ IMAGE_PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl > $(WORK)/logs/6_final_image.log 2>&1
@@ -160,7 +163,7 @@ $(BUILD)/handoff/done: $(BUILD)/final.odb $(BUILD)/final.gds $(WORK)/stamp/views
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -log $(WORK)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
 	done
-	cp $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/handoff/
+	cp $(BUILD)/final.gds $(BUILD)/final.max.spef $(BUILD)/final.nom.spef $(BUILD)/final.min.spef $(BUILD)/handoff/
 	touch $@
 
 # Clock skew over both clocks and port registers, at each corner
@@ -168,7 +171,8 @@ SKEW_ODB ?= $(BUILD)/4_cts.odb
 clock-skew: $(SKEW_ODB)
 	@mkdir -p $(WORK)/logs
 	@failed=0; for corner in slow fast; do \
-	  SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner $(if $(SKEW_SPEF),SKEW_SPEF=$(SKEW_SPEF)) \
+	  rc=$$([ $$corner = slow ] && echo max || echo min); \
+	  SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner $(if $(SKEW_STEM),SKEW_SPEF=$(SKEW_STEM).$$rc.spef) \
 	    $(OPENROAD) scripts/clock_skew.tcl \
 	    > $(WORK)/logs/clock_skew_$$corner.log 2>&1 || failed=1; \
 	  cat $(WORK)/logs/clock_skew_$$corner.log; \
@@ -211,7 +215,7 @@ gated-share-final: $(BUILD)/final.odb
 	GATED_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/gated_share.tcl
 
 clock-skew-final: $(BUILD)/final.odb
-	$(MAKE) clock-skew SKEW_ODB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef
+	$(MAKE) clock-skew SKEW_ODB=$(BUILD)/final.odb SKEW_STEM=$(BUILD)/final
 
 # Scan shift and four-state reset simulations of the gate netlist
 SIM_NETLIST ?= $(BUILD)/final.v
@@ -222,7 +226,7 @@ reset-x:
 	python3 scripts/reset_x.py --netlist $(SIM_NETLIST) --out $(WORK)/reset_x
 
 # Idle against full-load power and each SRAM macro's power, from the workload run on the netlist
-POWER_SPEF ?= $(if $(filter $(BUILD)/final.v,$(SIM_NETLIST)),$(BUILD)/final.spef)
+POWER_SPEF ?= $(if $(filter $(BUILD)/final.v,$(SIM_NETLIST)),$(BUILD)/final.nom.spef)
 power: $(WORK)/lib/dont_use.txt $(WORK)/sram/done
 	python3 scripts/power.py --netlist $(SIM_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(WORK)/power
 

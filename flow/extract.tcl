@@ -1,6 +1,5 @@
-# Parasitics of a routed database, in a session of its own
-# Extraction drops the router's patches from the wires it reads, so nothing is written back.
+# Parasitics of the routed database at both repair corners, in a session of its own
 source flow/setup.tcl
-read_db $::env(EXTRACT_ODB)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+source flow/parasitics.tcl
+read_db $build/5_2_route.odb
+extract_corners $build/5_2_route {slow fast}

@@ -1,7 +1,8 @@
 # Filler cells, final database, netlist and timing on extracted parasitics
 set start [clock seconds]
 source flow/setup.tcl
-read_db $build/5_6_eco4.odb
+source flow/parasitics.tcl
+read_db $build/5_6_electrical_2.odb
 set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
@@ -17,12 +18,11 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# Timing
-# The database and DEF are written first, since extraction drops the router's patches.
-set rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+# Parasitics and timing
+# One SPEF for each sign-off corner, as sign-off extracts them. The database and DEF are
+# written first, since extraction drops the router's patches.
+extract_corners $build/final {slow typical fast}
+read_corners $build/final
 set_case_analysis 0 [get_ports scan_en]
 report_stage 6_final
 set channel [open $work/reports/6_final.txt a]

@@ -17,7 +17,7 @@ foreach master $sram_masters {
 }
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
-read_spef $build/final.spef
+read_spef $build/final.[dict get {slow max typical nom fast min} $corner].spef
 
 # The SRAMs' typical view is derated by the constraints at the slow corner only.
 if {$corner ne "slow"} {

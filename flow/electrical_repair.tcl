@@ -1,36 +1,27 @@
 # Electrical repair on the routed wires: slew and load capacitance
 # One round reads a routed database and its own extraction, repairs, reroutes the changed nets
-# and extracts again. ECO_ROUND numbers the round, ECO_IN and ECO_OUT name its stages.
+# and extracts again. REPAIR_ROUND numbers the round, REPAIR_IN and REPAIR_OUT name its stages.
 set start [clock seconds]
 source flow/setup.tcl
-source flow/eco_procs.tcl
-set round $::env(ECO_ROUND)
-set stage_in $::env(ECO_IN)
-set stage_out $::env(ECO_OUT)
-read_db $build/$stage_in.odb
-set ::clock_tree_built 1
-read_constraints flow/sdc/func.sdc
-restrict_cells
-set_routing
-set_propagated_clock [all_clocks]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
+source flow/route_procs.tcl
+set round $::env(REPAIR_ROUND)
+set stage_in $::env(REPAIR_IN)
+set stage_out $::env(REPAIR_OUT)
+open_routed $stage_in
 
-# The earlier repair stages sized drivers on placement estimates, before antenna repair hung
-# diodes on the long nets. On their extracted wires about 150 data nets had a load slew over
-# 0.42 ns at the slow corner, and one SRAM read pin drove more than its capacitance limit.
-# Sign-off's extraction read up to 65 ps more slew than this one on the same nets, so a net
-# is repaired above 0.42 ns, to 0.38 ns, which leaves sign-off's limit of 0.5 ns its margin.
-# The first round left 12 nets over the level, the loads of its stronger cells and a few
-# rerouted nets, so a second round repeats it on the first round's extraction.
-set repair_above 0.42
-set repair_to 0.38
+# The earlier repair stages size drivers on placement estimates, before antenna repair hangs
+# diodes on the long nets, so on the extracted wires many data nets come out near sign-off's
+# slew limit of 0.5 ns, and an SRAM read pin can drive more than its capacitance limit. The
+# stages extract as sign-off does, so the margin needs to cover only the nets that the last
+# round reroutes and does not judge again: a net is repaired above 0.45 ns, to 0.40 ns. A
+# second round repeats the repair on the first round's extraction, for the loads of its
+# stronger cells and the rerouted nets.
+set repair_above 0.45
+set repair_to 0.40
 set macro_cap_share 0.8
 # The SRAM views' limit on their read pins
 set macro_cap_limit 27.56e-15
-read_spef $build/$stage_in.spef
-report_eco "$stage_in"
+report_slack "$stage_in"
 remove_fillers
 global_route -start_incremental
 
@@ -264,7 +255,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-report_eco "resized"
+report_slack "resized"
 
 # Hold, should the stronger cells have cut into it
 if {[sta::worst_slack -min] < 0.03} {
@@ -279,7 +270,7 @@ if {[sta::worst_slack -min] < 0.03} {
       dict set changed [$inst getName] 1
     }
   }
-  report_eco "hold repaired"
+  report_slack "hold repaired"
 }
 estimate_parasitics -placement
 global_route -end_incremental -congestion_report_file $work/reports/${stage_out}_congestion.rpt
@@ -307,40 +298,14 @@ dict for {name flag} $changed {
 }
 puts "nets rerouted: [dict size $rerouted]"
 
-set route_args [list -output_drc $work/reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set violations [check_antennas -report_file $work/reports/${stage_out}_antennas_$pass.txt]
-  puts "antenna pass $pass: $violations nets over the ratio"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas -iterations 5 -ratio_margin 30
-  global_connect
-  detailed_route {*}$route_args
-}
-if {![design_is_routed]} {
-  utl::error FLW 44 "nets left unrouted after the electrical repair"
-}
-
-check_constraints
-write_db $build/$stage_out.odb
-
-# Slew and timing on the repaired wires
-# The database is written first, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$stage_out.spef
-read_spef $build/$stage_out.spef
-report_eco "electrical repair, round $round"
+route_open_nets $stage_out
+write_routed $stage_out $start
 set left [slow_nets $repair_above]
 puts "nets over $repair_above ns after the repair: [llength $left]"
 foreach entry [lrange $left 0 19] {
   lassign $entry slew net driver
   puts [format "  %.3f ns %s (%s)" $slew [$net getName] [[[$driver getInst] getMaster] getName]]
 }
-set_case_analysis 0 [get_ports scan_en]
-report_stage $stage_out
 set channel [open $work/reports/$stage_out.txt a]
 puts $channel [format "nets over %.2f ns of slew: %d" $repair_above [llength $left]]
-puts $channel [format "run time %d s" [expr {[clock seconds] - $start}]]
 close $channel
