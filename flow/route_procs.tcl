@@ -143,8 +143,8 @@ proc flops_below {inst} {
   return $count
 }
 
-# Port registers later than the level behind their clock's mean, latest first. Clock gates
-# on port paths are left to the tree.
+# Port registers later than the level behind their clock's mean, latest first, each with the
+# setup slack at its data input. Clock gates on port paths are left to the tree.
 proc late_port_registers {means level} {
   set late {}
   foreach name [port_registers] {
@@ -161,8 +161,9 @@ proc late_port_registers {means level} {
       continue
     }
     set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+    set slack [get_property [get_pins -quiet $name/D] slack_max]
     if {$offset > $level} {
-      lappend late [list $offset $inst]
+      lappend late [list $offset $inst [expr {$slack eq "" ? 1e9 : $slack}]]
     }
   }
   return [lsort -real -decreasing -index 0 $late]
@@ -173,11 +174,15 @@ set clock_cell_delays {clkdlybuf4s50_1 0.90 clkdlybuf4s25_1 0.55 clkdlybuf4s15_1
 
 # The latest register of each chain decides which cell goes: the one that brings it nearest
 # its clock's mean, with at least 50 ps gained and no more than 0.15 ns early.
+# A trim takes the cell's delay off the setup slack at the register's own input. In run 9 one
+# took 0.16 ns off emitted_event_reg, 0.17 ns late and inside the limit, and its path from
+# dec_ready became the worst of the block at +0.072 ns. A register within the 0.2 ns limit
+# is therefore trimmed only where its input keeps 0.25 ns of slack.
 proc trim_late_registers {late} {
   global clock_cell_delays
   set taken {}
   foreach entry $late {
-    lassign $entry offset inst
+    lassign $entry offset inst slack
     set cells [path_delay_cells $inst]
     set shared 0
     foreach cell $cells {
@@ -192,7 +197,8 @@ proc trim_late_registers {late} {
     set best_error [expr {$offset - 0.05}]
     foreach cell $cells {
       set delay [dict get $clock_cell_delays [regsub {sky130_fd_sc_hd__} [[$cell getMaster] getName] {}]]
-      if {abs($offset - $delay) < $best_error && $offset - $delay >= -0.15} {
+      set costly [expr {$offset <= 0.2 && $slack - $delay < 0.25}]
+      if {abs($offset - $delay) < $best_error && $offset - $delay >= -0.15 && !$costly} {
         set best $cell
         set best_error [expr {abs($offset - $delay)}]
       }
@@ -205,8 +211,8 @@ proc trim_late_registers {late} {
       }
       remove_clock_buffer $best
     } else {
-      puts [format "port register %s is %+.3f ns from its clock's mean, no delay cell to take out" \
-        [$inst getName] $offset]
+      puts [format "port register %s is %+.3f ns from its clock's mean, %.3f ns of setup slack: no delay cell taken out" \
+        [$inst getName] $offset $slack]
     }
   }
 }
