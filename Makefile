@@ -22,8 +22,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all celllist srams synth floorplan place cts groute droute route-repair clock-trim electrical-repair final gds views check-floorplan listing \
-  gated-share clock-skew early ci derate signoff check-final listing-final gated-share-final \
+.PHONY: all celllist srams synth floorplan place cts groute droute route-repair clock-trim electrical-repair final picture gds views check-floorplan listing \
+  gated-share clock-skew early ci ci-checks ci-flow derate signoff check-final listing-final gated-share-final \
   clock-skew-final scan-shift reset-x power clean FORCE
 all: place
 
@@ -142,6 +142,13 @@ $(BUILD)/final.odb: $(BUILD)/5_6_electrical_2.odb $(WORK)/stamp/final.sha $(SRAM
 	IMAGE_ODB=$@ IMAGE_PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl > $(WORK)/logs/6_final_image.log 2>&1
 
+# The README's picture: macros, their names and the placed cells, without wires, in 16 colours
+picture: $(BUILD)/final.odb
+	IMAGE_ODB=$< IMAGE_PNG=$(WORK)/layout.png IMAGE_WIDTH=1200 IMAGE_WIRES=0 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl > $(WORK)/logs/picture.log 2>&1
+	convert $(WORK)/layout.png -colors 16 PNG8:runs/layout.png
+	@ls -l runs/layout.png
+
 # GDS with the kit's cell and macro layouts
 PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -235,10 +242,17 @@ early: $(BUILD)/3_place.odb $(SRAM_LEF_COPIES)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff/early
 
 # Continuous integration
+# The sign-off checks on the RTL and the flow up to placement share nothing, so they run side
+# by side: eight sign-off jobs and the flow's four threads.
 SIGNOFF_JOBS ?= 8
 ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-checks ci-flow
+
+ci-checks:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 	python3 model/kvtr_model.py selftest
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early

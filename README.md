@@ -64,7 +64,8 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks; the model's self-test; synthesis, floorplan and placement; the floorplan and scan check; `signoff run --early` on the placed database; the cell listing; the clock-gated share |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and every own check below; fails if any of them fails |
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `eco`, `eco2`, `eco3`, `final`, `gds` | the flow stages, each saving its database under `build/kvtr_engine/` (`eco3` runs the electrical repair twice) |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `route-repair`, `clock-trim`, `electrical-repair`, `final`, `gds` | the flow stages, each saving its database under `build/kvtr_engine/`; from routing on, each stage also writes its parasitics at the slow (maximum RC) and fast (minimum RC) corners, extracted with the kit's rules as sign-off extracts them (`electrical-repair` runs two rounds) |
+| `make picture` | the small layout picture `runs/layout.png` from the final database (needs ImageMagick's `convert`) |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make check-floorplan`, `check-final` | utilization, outline, keep-outs, pin sides, macro orientation, clock pins, chains and routing layers, on the placed and the final database |
 | `make listing`, `listing-final` | every instance by cell, none outside the cell list |
