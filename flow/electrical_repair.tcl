@@ -135,47 +135,82 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Late port-register leaves
-# Stronger flops load the clock leaves, and the leaves of resized cells are rerouted, which moved
-# the clock means by a few picoseconds: in the first trial of this stage four sample-buffer
-# registers on a free leaf came out +0.200 ns from the core clock's mean, at the limit of the
-# port-register check. Their branch has no delay cell of its own to take out. A port
-# register more than 0.18 ns late gets its leaf driver at the largest clock buffer, which
-# measured 16 ps earlier on those registers.
+# Late port registers
+# Stronger flops load the clock leaves, and the leaves of resized cells are rerouted, which
+# moves port registers against their clock's mean. A port register more than 0.18 ns late
+# gets its own branch shortened: each delay cell of its chain tries the faster cells of the
+# tree's set, and its leaf driver the largest clock buffer. Resizing keeps the wires, so each
+# try is judged on them, and the one kept brings the register nearest its clock's mean,
+# no more than 0.15 ns early and, inside the 0.2 ns limit, with 0.25 ns of setup slack left at
+# its input. In run 11 an unjudged leaf upsizing behind a weak delay cell moved four
+# sample-buffer registers 0.12 ns later, to +0.36 ns.
+proc register_offset {inst means} {
+  set pin [get_pins [$inst getName]/CLK]
+  set clock [get_property [lindex [get_property $pin clocks] 0] full_name]
+  expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}
+}
+
+proc input_slack {inst} {
+  set slack [get_property [get_pins -quiet [$inst getName]/D] slack_max]
+  expr {$slack eq "" ? 1e9 : $slack}
+}
+
+proc branch_tries {inst} {
+  global clock_cell_delays
+  set tries {}
+  foreach cell [path_delay_cells $inst] {
+    set own [dict get $clock_cell_delays [regsub {sky130_fd_sc_hd__} [[$cell getMaster] getName] {}]]
+    dict for {name delay} $clock_cell_delays {
+      if {$delay < $own} {
+        lappend tries [list $cell sky130_fd_sc_hd__$name]
+      }
+    }
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} [[[$iterm getInst] getMaster] getName] -> size] && $size < 16} {
+      lappend tries [list [$iterm getInst] sky130_fd_sc_hd__clkbuf_16]
+    }
+  }
+  return $tries
+}
+
 set_case_analysis 0 [get_ports scan_en]
 set means [dict create clk [clock_mean clk] cfg_clk [clock_mean cfg_clk]]
-set leaves 0
-foreach name [port_registers] {
-  set pin [get_pins -quiet $name/CLK]
-  if {$pin eq ""} {
-    continue
-  }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  set clock [get_property [lindex [get_property $pin clocks] 0] full_name]
-  if {[string match "*dlclkp*" [[$inst getMaster] getName]] || ![dict exists $means $clock]} {
-    continue
-  }
-  set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+set branch_changes 0
+foreach entry [late_port_registers $means 0.18] {
+  set inst [lindex $entry 1]
+  set offset [register_offset $inst $means]
   if {$offset <= 0.18} {
     continue
   }
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
+  set best ""
+  set best_offset $offset
+  foreach try [branch_tries $inst] {
+    lassign $try cell master
+    set old [[$cell getMaster] getName]
+    replace_cell [$cell getName] $master
+    set now [register_offset $inst $means]
+    set costly [expr {$offset <= 0.2 && [input_slack $inst] < 0.25}]
+    if {abs($now) < abs($best_offset) && $now >= -0.15 && !$costly} {
+      set best $try
+      set best_offset $now
     }
-    set leaf [$iterm getInst]
-    set master [[$leaf getMaster] getName]
-    if {[regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master -> size] && $size < 16} {
-      replace_cell [$leaf getName] sky130_fd_sc_hd__clkbuf_16
-      dict set changed [$leaf getName] 1
-      incr leaves
-      puts [format "port register %s is %+.3f ns from its clock's mean: leaf %s %s -> clkbuf_16" \
-        $name $offset [$leaf getName] $master]
-    }
+    replace_cell [$cell getName] $old
   }
+  if {$best eq ""} {
+    puts [format "port register %s is %+.3f ns from its clock's mean: no change brings it nearer" \
+      [$inst getName] $offset]
+    continue
+  }
+  lassign $best cell master
+  puts [format "port register %s is %+.3f ns from its clock's mean: %s %s -> %s, now %+.3f ns" \
+    [$inst getName] $offset [$cell getName] [[$cell getMaster] getName] $master $best_offset]
+  replace_cell [$cell getName] $master
+  dict set changed [$cell getName] 1
+  incr branch_changes
 }
 unset_case_analysis [get_ports scan_en]
-puts "port-register leaves resized: $leaves"
+puts "port-register branches changed: $branch_changes"
 
 # Stronger drivers
 # Resizing keeps each net's extracted wires, so the timer judges each step on them. A driver
