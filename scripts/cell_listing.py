@@ -7,6 +7,17 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+# Kinds of cell, by the kit's family name (the cell name less its library prefix and drive)
+KINDS = (
+    ("clock buffers and inverters", r"clkbuf|clkinv|clkinvlp"),
+    ("clock gates", r"s?dlclkp"),
+    ("delay cells (hold and clock balance)", r"dlygate\w+|dlymetal\w+|clkdlybuf\w+"),
+    ("buffers and inverters", r"buf|inv|bufbuf|bufinv"),
+    ("flip-flops", r"s?e?df\w+"),
+    ("antenna diodes", r"diode"),
+    ("fill, taps and decaps", r"fill|tap\w*|decap"),
+)
+
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
             "tri", "parameter", "localparam", "defparam", "specify", "endspecify", "function", "task"}
 
@@ -38,6 +49,16 @@ def flatten(found, top):
     return leaves
 
 
+def kind(cell, macros):
+    if cell in macros:
+        return "SRAM macros"
+    family = re.sub(r"_\d+$", "", re.sub(r"^sky130_\w+?_sc_\w+?__", "", cell))
+    for name, pattern in KINDS:
+        if re.fullmatch(pattern, family):
+            return name
+    return "other logic"
+
+
 def liberty_cells(path):
     return set(re.findall(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', Path(path).read_text(), flags=re.M))
 
@@ -66,7 +87,7 @@ def main():
     excluded = set(Path(args.dont_use).read_text().split())
     allowed = (liberty_cells(args.lib) | physical_cells(args.lef) | set(args.macro)) - excluded
 
-    width = max(len(cell) for cell in leaves) if leaves else 10
+    width = max([len(cell) for cell in leaves] + [len(name) for name, _ in KINDS])
     print(f"{'cell':<{width}}  instances  status")
     bad = 0
     for cell, count in sorted(leaves.items()):
@@ -75,10 +96,20 @@ def main():
             bad += count
         print(f"{cell:<{width}}  {count:9d}  {status}")
     print(f"{sum(leaves.values())} instances of {len(leaves)} cells, {bad} outside the list")
+
+    # The same instances by kind, the tools' buffers, clock and hold cells among them
+    kinds = Counter()
+    for cell, count in leaves.items():
+        kinds[kind(cell, set(args.macro))] += count
+    print()
+    print(f"{'kind':<{width}}  instances")
+    for name, _ in KINDS + (("other logic", None), ("SRAM macros", None)):
+        print(f"{name:<{width}}  {kinds[name]:9d}")
+
     if bad or not leaves:
         print("FAIL: cells outside the restricted list" if bad else "FAIL: no instance found")
         sys.exit(1)
-    print("PASS: every instance is on the restricted list")
+    print(f"PASS: {bad} of {sum(leaves.values())} instances outside the restricted list")
 
 
 if __name__ == "__main__":

@@ -530,6 +530,15 @@ def main():
     print(f"estimates from each macro's typical Liberty and the simulated activity "
           f"(the specification's limit {MACRO_LIMIT_MW:.0f} mW each)")
 
+    # Whole block, macros included
+    try:
+        block = {window: results[window]["groups"]["Total"]["total"] * 1e3 for window in ("full", "idle")}
+    except (KeyError, TypeError) as error:
+        fail(f"the power report lacks {error}")
+    print()
+    print(f"block with its macros: full load {block['full']:.3f} mW, idle {block['idle']:.3f} mW "
+          f"(estimates, since the macros' part rests on their typical view)")
+
     misses = []
     if ratio > IDLE_LIMIT_PCT:
         misses.append(f"idle standard-cell power {ratio:.2f}% of full load")
