@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all celllist srams synth floorplan place cts groute droute eco eco2 eco3 final gds views check-floorplan listing \
+.PHONY: all celllist srams synth floorplan place cts groute droute eco eco2 eco3 final gds handoff views check-floorplan listing \
   gated-share clock-skew early ci derate signoff check-final listing-final gated-share-final \
   clock-skew-final scan-shift reset-x power clean FORCE
 all: place
@@ -49,6 +49,8 @@ $(WORK)/stamp/eco3.sha: flow/setup.tcl flow/eco3.tcl flow/eco_procs.tcl flow/sdc
 $(WORK)/stamp/final.sha: flow/setup.tcl flow/finish.tcl flow/sdc/func.sdc
 $(WORK)/stamp/gds.sha: scripts/gds.py
 $(WORK)/stamp/views.sha: flow/views.tcl flow/sdc/func.sdc
+$(WORK)/stamp/paths.sha: flow/paths.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
+$(WORK)/stamp/abstract.sha: flow/abstract.tcl
 
 # Restricted cell list
 celllist: $(WORK)/lib/dont_use.txt
@@ -152,16 +154,78 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(WORK)/stamp/gds.sha
 	  --out $@ > $(WORK)/logs/6_gds.log 2>&1 || { cat $(WORK)/logs/6_gds.log; exit 1; }
 	tail -1 $(WORK)/logs/6_gds.log
 
-# Hand-off views: abstract LEF, netlist, SDC, and Liberty for each corner in its own session
+# Hand-off set
+# Everything comes from the final database and its three extractions. Each Liberty model and
+# each timing report is an openroad session of its own with one corner loaded, so make -j2 runs
+# two of them at a time. views is the older name of this target.
+HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := slow typical fast
-views: $(BUILD)/handoff/done
-$(BUILD)/handoff/done: $(BUILD)/final.odb $(BUILD)/final.gds $(WORK)/stamp/views.sha
-	@mkdir -p $(BUILD)/handoff
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(OPENROAD) -log $(WORK)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
-	done
-	cp $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/handoff/
-	touch $@
+MODES := func shift
+EXTRACTIONS := max nom min
+FINAL_SPEFS := $(foreach rc,$(EXTRACTIONS),$(BUILD)/final.$(rc).spef)
+HANDOFF_FILES := $(foreach suffix,gds lef v pg.v $(foreach rc,$(EXTRACTIONS),$(rc).spef),$(HANDOFF)/$(DESIGN).$(suffix)) \
+  $(foreach name,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(name).lib) \
+  $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+  $(foreach mode,$(MODES),$(foreach name,$(VIEW_CORNERS),$(HANDOFF)/timing/$(mode)_$(name).rpt)) \
+  $(HANDOFF)/$(DESIGN)_power.txt $(HANDOFF)/$(DESIGN)_cells.txt
+
+handoff views: $(HANDOFF)/SHA256SUMS
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES) $(WORK)/reports/abstract_check.txt
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off set in $(HANDOFF): $$(wc -l < $@) files"
+
+# The final stage writes the three extractions beside the database.
+$(FINAL_SPEFS): $(BUILD)/final.odb ;
+
+# Layout, parasitics and constraints as signed off
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).%.spef: $(BUILD)/final.%.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.sdc: flow/sdc/%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Abstract and netlists, checked against the DEF and GDS
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(BUILD)/final.odb $(WORK)/stamp/abstract.sha
+	@mkdir -p $(HANDOFF) $(WORK)/logs
+	$(OPENROAD) -log $(WORK)/logs/7_abstract.log flow/abstract.tcl
+
+$(WORK)/reports/abstract_check.txt: $(HANDOFF)/$(DESIGN).lef $(BUILD)/final.def $(BUILD)/final.gds scripts/check_abstract.py
+	@mkdir -p $(WORK)/reports
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $< --def $(BUILD)/final.def --gds $(BUILD)/final.gds \
+	  --lyt $(PLATFORM_DIR)/sky130hd.lyt > $@ || { cat $@; exit 1; }
+	tail -1 $@
+
+# Liberty models, one corner a session
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(FINAL_SPEFS) $(WORK)/stamp/views.sha
+	@mkdir -p $(HANDOFF) $(WORK)/logs
+	VIEW_CORNER=$* $(OPENROAD) -log $(WORK)/logs/7_views_$*.log flow/views.tcl
+
+# Worst setup and hold paths, one mode and corner a session
+$(HANDOFF)/timing/%.rpt: $(BUILD)/final.odb $(FINAL_SPEFS) $(WORK)/stamp/paths.sha
+	@mkdir -p $(HANDOFF)/timing $(WORK)/logs
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD) -log $(WORK)/logs/7_paths_$*.log flow/paths.tcl
+	grep -H "slack" $@ | head -4
+
+# Power from the workload run on the final netlist
+$(HANDOFF)/$(DESIGN)_power.txt: $(WORK)/power/power.txt
+	@grep -qx "netlist $(BUILD)/final.v" $< || { echo "$<: not a run on $(BUILD)/final.v"; exit 1; }
+	@grep -q "^POWER PASS" $< || { echo "$<: no passing power run"; exit 1; }
+	cp $< $@
+
+$(WORK)/power/power.txt: $(BUILD)/final.v $(BUILD)/final.nom.spef
+	$(MAKE) power
+
+# Cell listing of the complete netlist, fill and taps included
+$(HANDOFF)/$(DESIGN)_cells.txt: $(HANDOFF)/$(DESIGN).pg.v scripts/cell_listing.py
+	python3 scripts/cell_listing.py $< $(LISTING_ARGS) > $@ || { cat $@; exit 1; }
+	tail -1 $@
 
 # Clock skew over both clocks and port registers, at each corner
 SKEW_ODB ?= $(BUILD)/4_cts.odb
@@ -180,13 +244,14 @@ check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # Restricted cell list on the placed netlist
+LISTING_ARGS = --top $(DESIGN) --lib $(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib \
+  --dont-use $(WORK)/lib/dont_use.txt --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  --macro $(SRAMS)
 listing: $(BUILD)/3_place.odb
 	@mkdir -p $(WORK)/reports
-	python3 scripts/cell_listing.py $(BUILD)/3_place.v --top $(DESIGN) \
-	  --lib $(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib --dont-use $(WORK)/lib/dont_use.txt \
-	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --macro $(SRAMS) \
+	python3 scripts/cell_listing.py $(BUILD)/3_place.v $(LISTING_ARGS) \
 	  > $(WORK)/reports/3_place_cells.txt || { cat $(WORK)/reports/3_place_cells.txt; exit 1; }
-	tail -2 $(WORK)/reports/3_place_cells.txt
+	tail -1 $(WORK)/reports/3_place_cells.txt
 
 # Flip-flops behind a clock gate
 gated-share: $(BUILD)/3_place.odb
@@ -201,11 +266,9 @@ check-final: $(BUILD)/final.odb
 
 listing-final: $(BUILD)/final.odb
 	@mkdir -p $(WORK)/reports
-	python3 scripts/cell_listing.py $(BUILD)/final.v --top $(DESIGN) \
-	  --lib $(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib --dont-use $(WORK)/lib/dont_use.txt \
-	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --macro $(SRAMS) \
+	python3 scripts/cell_listing.py $(BUILD)/final.v $(LISTING_ARGS) \
 	  > $(WORK)/reports/final_cells.txt || { cat $(WORK)/reports/final_cells.txt; exit 1; }
-	tail -2 $(WORK)/reports/final_cells.txt
+	tail -1 $(WORK)/reports/final_cells.txt
 
 gated-share-final: $(BUILD)/final.odb
 	GATED_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/gated_share.tcl
@@ -222,9 +285,12 @@ reset-x:
 	python3 scripts/reset_x.py --netlist $(SIM_NETLIST) --out $(WORK)/reset_x
 
 # Idle against full-load power and each SRAM macro's power, from the workload run on the netlist
-POWER_SPEF ?= $(if $(filter $(BUILD)/final.v,$(SIM_NETLIST)),$(BUILD)/final.spef)
+POWER_SPEF ?= $(if $(filter $(BUILD)/final.v,$(SIM_NETLIST)),$(BUILD)/final.nom.spef)
 power: $(WORK)/lib/dont_use.txt $(WORK)/sram/done
-	python3 scripts/power.py --netlist $(SIM_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(WORK)/power
+	@mkdir -p $(WORK)/power
+	python3 scripts/power.py --netlist $(SIM_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(WORK)/power \
+	  > $(WORK)/power/power.txt || { cat $(WORK)/power/power.txt; exit 1; }
+	cat $(WORK)/power/power.txt
 
 # Early sign-off: constraints and taps on the placed database
 early: $(BUILD)/3_place.odb $(SRAM_LEF_COPIES)
@@ -242,13 +308,14 @@ ci:
 	$(MAKE) gated-share
 
 # Sign-off
-# Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off run and
-# the project's own checks. Each is run whatever the others gave, and any failure fails the target.
+# Everything from a clean checkout to GDS, then the whole sign-off run, the project's own checks
+# and the hand-off set, which takes the power check's report. Each is run whatever the others
+# gave, and any failure fails the target.
 OWN_CHECKS := check-final listing-final gated-share-final clock-skew-final scan-shift reset-x power
-signoff: views
+signoff: $(BUILD)/final.gds $(FINAL_SPEFS) $(SRAM_LEF_COPIES)
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || failed="signoff"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(OWN_CHECKS) handoff; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi
 
 clean:

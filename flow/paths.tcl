@@ -1,0 +1,60 @@
+# Worst setup and hold paths of one mode at one corner, with its own library and parasitics
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set build $::env(BUILD)
+set work $::env(WORK)
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+set libraries {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+set extraction {slow max typical nom fast min}
+
+set library $work/lib/sky130_fd_sc_hd__[dict get $libraries $corner].kvtr.lib
+read_db $build/final.odb
+read_liberty $library
+foreach master $sram_masters {
+  read_liberty $work/sram/${master}_TT_1p8V_25C.lib
+}
+set spef $build/final.[dict get $extraction $corner].spef
+read_spef $spef
+
+# Constraints as signed off, case analysis included
+set ::clock_tree_built 1
+read_sdc flow/sdc/$mode.sdc
+# The port budgets ask for clock arrivals, after which a net's reduced model stays until the
+# parasitics are read again.
+read_spef $spef
+
+set timing $build/handoff/timing
+file mkdir $timing
+write_sdc -no_timestamp $timing/${mode}_$corner.sdc
+
+# Summary
+proc worst_slack {side args} {
+  set slacks [lmap end [find_timing_paths -path_delay $side {*}$args] { get_property $end slack }]
+  if {![llength $slacks]} {
+    return "no path"
+  }
+  return [format "%.3f ns" [tcl::mathfunc::min {*}$slacks]]
+}
+set report $timing/${mode}_$corner.rpt
+set channel [open $report w]
+puts $channel "kvtr_engine, mode $mode, corner $corner"
+puts $channel "library [file tail $library], parasitics [file tail $spef], constraints flow/sdc/$mode.sdc"
+puts $channel ""
+puts $channel "worst setup slack [worst_slack max]"
+puts $channel "worst hold slack [worst_slack min]"
+
+# Both clocks start at their ports at time zero, so a skew between the ports comes straight off
+# the slack of the paths between them.
+foreach {launch capture} {clk cfg_clk cfg_clk clk} {
+  set between [list -from [get_clocks $launch] -to [get_clocks $capture]]
+  puts $channel "$launch to $capture: setup slack [worst_slack max {*}$between], hold slack [worst_slack min {*}$between]"
+}
+puts $channel ""
+close $channel
+
+# Worst path of each group
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+
+# Clock insertion delay at registers and macros
+report_clock_latency -digits 3 >> $report
