@@ -329,6 +329,54 @@ def run_checks(phases):
     return 1 if failures else 0
 
 
+# Start error: how far the true start may lie from the programmed START
+
+def start_sweep(phases, rate, span, require, seeds=5):
+    """Decode clean sectors whose true start lies n/16 sample from the programmed one.
+
+    Each step decodes one sector for each seed at the smallest, a middle and the largest
+    START.EXTRA, with the drift case's noise. A step passes when every sector decodes to the sent
+    bits. The tolerated range is the run of passing steps around zero.
+    """
+    model = Model(phases)
+    passed = {}
+    for step in range(-span, span + 1):
+        failed, worst, late, early = 0, 0, 0, 0
+        for extra in (0, 13, 31):
+            for seed in range(900, 900 + seeds):
+                case = Case("start", phases)
+                settings = case.settings_for(rate, extra)
+                start = phases + phases // 2 + extra
+                case.sector(settings, seed, rate=rate, offset=start / phases + step / 16, noise=1.0)
+                sectors, _ = run_engine(case.beats, case.settings, model)
+                errors = bit_errors(case, sectors)[0]
+                if errors:
+                    failed += 1
+                    worst = max(worst, errors)
+                    matches = alignment(sectors[0].result.bits, case.sent[0].bits)
+                    late += matches[1] > max(matches[0], matches[2])
+                    early += matches[2] > max(matches[0], matches[1])
+        passed[step] = failed == 0
+        detail = f"{failed} of {3 * seeds} sectors with bit errors"
+        if failed:
+            detail += f", worst {worst}, {late} one symbol late, {early} one symbol early"
+        print(f"{'PASS' if passed[step] else 'FAIL'} start error {step:+d}/16 sample at R {rate}: {detail}")
+
+    if not passed[0]:
+        print("FAIL: the programmed start itself does not decode")
+        return 1
+    low = high = 0
+    while low - 1 >= -span and passed[low - 1]:
+        low -= 1
+    while high + 1 <= span and passed[high + 1]:
+        high += 1
+    print(f"tolerated start error at R {rate}, P = {phases}: {low:+d}/16 to {high:+d}/16 sample")
+    if require is not None and (low > -require or high < require):
+        print(f"FAIL: start errors up to {require}/16 sample are required")
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--phases", type=int, default=6, choices=(6, 7, 8))
@@ -336,10 +384,17 @@ def main():
                         default=Path(__file__).resolve().parent.parent / "tests" / "cases")
     parser.add_argument("--check", action="store_true",
                         help="check the minimum length and the drift case, write nothing")
+    parser.add_argument("--start-error", action="store_true",
+                        help="decode sectors whose true start is off the programmed one, write nothing")
+    parser.add_argument("--rate", type=float, default=1.0, help="samples per symbol for --start-error")
+    parser.add_argument("--span", type=int, default=12, help="largest start error tried, in 1/16 sample")
+    parser.add_argument("--require", type=int, help="fail unless every error up to this many 1/16 sample passes")
     args = parser.parse_args()
 
     if args.check:
         return run_checks(args.phases)
+    if args.start_error:
+        return start_sweep(args.phases, args.rate, args.span, args.require)
 
     model = Model(args.phases)
     for make in CASES:
