@@ -1,43 +1,431 @@
 Integration notes
 =================
 
-``kvtr_engine`` is a flat hardened block with its own power grid, delivered as
-GDS, LEF abstract, Liberty timing views, a routed netlist, SPEF and the
-constraints of its two modes. The controller places eight copies, one for
-each pair of tracks. This page lists what the chip level has to provide and
-what it can rely on.
+``kvtr_engine`` is one Viterbi engine of the tape drive controller, hardened
+as a flat sky130 block with its own power grid and nine SRAM macros. The
+controller places eight copies, one for each pair of tracks, and joins each to
+its front end on the west, its ECC on the east, and the configuration bus,
+clocks, resets and test controls on the south. This page gives what the chip
+needs to place, supply, clock and time the copies, and the conditions under
+which an engine decodes correctly.
 
-Clocks and resets
------------------
+The figures come from run 9, the routed database that passed sign-off, in
+three ways: from sign-off's own run of it (``build/signoff/kvtr_engine``,
+``report.json``), from the hand-off set that ``make handoff`` builds from it,
+and from the commands named beside them. Each figure is given once, in a table
+that names its source. When the release run replaces run 9, the sources in
+*Renewing the figures* are run again and the tables updated from them.
 
-``clk`` and ``cfg_clk`` must come from one source, with ``cfg_clk`` divided
-by two and its rising edges aligned with every other rising edge of ``clk``.
-The block times paths between the two clocks as synchronous, so the chip's
-tree must keep the two ports within the skew that the block's Liberty view
-assumes. Each clock port expects the drive of a ``clkbuf_8``.
+Hand-off set
+------------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous and may fall or rise at any time.
-Each must stay low for at least four cycles of its own clock while that clock
-runs (see the interface document). They may be asserted together or alone.
+``make handoff`` writes the set into ``build/kvtr_engine/handoff/``, each
+file from the final database and its three extractions. ``SHA256SUMS`` in the
+same folder lists every file. The GDS is the one that sign-off judged (the
+same SHA-256 as in its ``report.json``).
 
-Configuration sequence
-----------------------
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Use
+   * - ``kvtr_engine.gds``
+     - routed layout with the kit's cell and macro layouts merged in
+     - chip layout
+   * - ``kvtr_engine.lef``
+     - abstract: outline, pins and obstructions
+     - placement and routing
+   * - ``kvtr_engine.v``
+     - routed netlist without the cells that have no signal pin (fill, taps,
+       decaps); antenna diodes stay, since the SPEF names their pins
+     - simulation, timing with the SPEF
+   * - ``kvtr_engine.pg.v``
+     - routed netlist of every instance with its supply pins, fill and taps
+       included
+     - layout against netlist
+   * - ``kvtr_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C
+     - chip timing
+   * - ``kvtr_engine.max.spef``, ``.nom.spef``, ``.min.spef``
+     - parasitics for the slow, typical and fast corners, extracted with the
+       kit's OpenRCX rules at maximum, nominal and minimum RC as sign-off does
+     - flat timing, power
+   * - ``kvtr_engine_func.sdc``, ``kvtr_engine_shift.sdc``
+     - the constraints of both modes as the block was signed off
+     - the block's budgets
+   * - ``timing/MODE_CORNER.rpt``
+     - worst setup and hold path of each path group, clock paths expanded,
+       and the clock latency, for ``func`` and ``shift`` at each corner
+     - review
+   * - ``timing/MODE_CORNER.sdc``
+     - the same constraints as the timer holds them, every name resolved
+     - flat timing without the sign-off helper
+   * - ``kvtr_engine_power.txt``
+     - full-load and idle power from the sustained workload, and each macro's
+     - power budget
+   * - ``kvtr_engine_cells.txt``
+     - every cell of ``kvtr_engine.pg.v`` with its count and status against
+       the restricted cell list, then the same instances by kind
+     - cell-list sign-off
+
+The two source SDC files take their port budgets from ``at_mean_arrival``, a
+helper of the sign-off command (``/opt/signoff/sdc.tcl``). Outside this
+project the files under ``timing/`` serve instead, since the timer wrote them
+with each budget's reference register named.
+
+Each Liberty model is written in an openroad session of its own, with only
+that corner's cell library and parasitics loaded. With several corners loaded
+the fast model takes the slow clock-to-output delays, which hides hold misses
+at the chip. The clock ports are modelled without a driver, because the chip
+times its own clock buffer into each port. ``write_timing_model`` sets the
+SDC's derates and port delays aside, so the models carry no on-chip variation
+and the chip applies its own to the block's arcs. The models hold only arcs at
+the ports, so the paths between ``clk`` and ``cfg_clk`` inside the block are
+not in them (see *Clocks*).
+
+Outline and pins
+----------------
+
+The outline is 2,587.2 um by 1,617.0 um, the same in the LEF and the DEF.
+Pins are given by their centres from the block's lower left corner, as the
+abstract check prints them (``build/flow/reports/abstract_check.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Centres (um)
+   * - west
+     - met3
+     - ``smp_valid``, ``smp_ready``, ``smp_data[31:0]``, ``smp_first``, ``smp_last``
+     - y 772.82 to 844.22
+   * - east
+     - met3
+     - ``dec_valid``, ``dec_ready``, ``dec_data[31:0]``, ``dec_first``, ``dec_last``
+     - y 772.82 to 844.22
+   * - south
+     - met2
+     - ``axi_*`` (112 pins)
+     - x 52.21 to 1,243.61
+   * - south
+     - met2
+     - ``clk``, ``cfg_clk``
+     - x 1,290.07 and 1,299.27
+   * - south
+     - met2
+     - ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 1,347.11 to 1,390.81
+   * - over the core
+     - met5
+     - ``VPWR``, ``VGND``
+     - see *Power grid*
+
+The ``clk`` and ``cfg_clk`` pins are 2 um long and reach 1.0 um below the
+south edge, in the LEF and in the GDS alike. The chip must keep its own met2
+at least the met2 spacing away from those two stubs.
+
+The block's cells, wells and grid stay 9.9 um inside the outline, but its
+signal wires use that margin on met1 to met4, some within 0.2 um of the south
+edge. The abstract obstructs every layer from y = -1.0 um to 1,605.04 um over
+the full width, which covers all of the block's shapes, and the strip above
+it, up to the north edge, holds none. The chip's wires must therefore stay
+outside the outline, apart from those that land on the pins. Its cells need a
+halo of one row (2.72 um) around the block, because a cell's met1 rail
+overhangs its row edge and would come within spacing of the block's wires
+along the south edge.
+
+``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot``, ``axi_awprot``,
+``axi_wdata[31:24]`` and ``axi_wstrb[3]`` are not read inside the block and
+carry no load.
+
+Power grid
+----------
+
+The block's supplies are ``VPWR`` and ``VGND``. Its pins are its met5 straps,
+which run east to west across the core and alternate between the two nets.
+Below them, met4 straps and the met1 rails are internal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Lowest centre, y (um)
+     - Extent, x (um)
+   * - ``VGND``
+     - 59
+     - 1.60
+     - 27.20
+     - 24.48
+     - 10.12 to 2,576.92
+   * - ``VPWR``
+     - 58
+     - 1.60
+     - 27.20
+     - 38.08
+     - 10.12 to 2,576.92
+
+The chip must join every strap of both nets. sky130 has no metal above met5,
+so the chip's met5 meets the straps in their own layer, either along their
+length or where they end, 10.12 um inside the west edge and 10.28 um inside
+the east edge. A chip
+grid at the same 27.2 um pitch can run straight across each copy when the
+copy is placed so that its strap centres fall on the chip's straps of the
+same net. Note that the abstract obstructs met5 over the whole outline, so
+the chip's grid tool must be allowed to draw over the block's supply pins.
+
+Sign-off fed each net at every one of its met5 pin shapes at the ideal
+supply, so its drop leaves out the resistance along the straps from the
+points where the chip feeds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop (run 9, sign-off, tt)
+     - Worst at
+   * - ``VPWR``
+     - 0.228 mV (0.0127%)
+     - ``u_sv4.u_mem``
+   * - ``VGND``
+     - 0.309 mV (0.0172%)
+     - ``clkrelay_1017516``
+
+The specification allows 3% a rail, 54 mV at 1.8 V, shared between the
+block and the chip because their drops add. The block takes 0.31 mV of it,
+which leaves the rest to the chip's grid and to the straps themselves. At the
+full-load power under *Power* each copy draws 30.3 mA at 1.8 V.
+
+Clocks
+------
+
+``clk`` (75 MHz, 13.333 ns) and ``cfg_clk`` (37.5 MHz, 26.666 ns in the
+constraints) must come from one source, with ``cfg_clk`` divided by two and
+its rising edges on every other rising edge of ``clk``. The constraints start
+both clocks at their ports at time zero, with 0.4 ns of setup and 50 ps of
+hold uncertainty, and sign-off assumed a ``clkbuf_8`` driving each port.
+
+The insertion delay is long, about half the period at ss. Sign-off gives the mean arrival over each
+clock's registers, measured with the ``clkbuf_8`` at the port. The models give
+the range from the port itself, as their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean (ns)
+     - ``clk`` model range (ns)
+     - ``cfg_clk`` mean (ns)
+     - ``cfg_clk`` model range (ns)
+   * - ss 1.60 V 100 C
+     - 7.130
+     - 5.088 to 7.161
+     - 7.217
+     - 6.919 to 7.074
+   * - tt 1.80 V 25 C
+     - 3.991
+     - 2.815 to 4.106
+     - 4.157
+     - 3.999 to 4.082
+   * - ff 1.95 V -40 C
+     - 2.633
+     - 1.850 to 2.736
+     - 2.748
+     - 2.653 to 2.706
+
+Means are from sign-off's ``clock_arrival`` figures of run 9, ranges from the
+rising-edge arcs of the three models.
+
+The chip's tree must allow for this latency. Each copy's clock pins are
+sinks with the models' insertion delay, so the registers around a copy are
+clocked about when its own registers are, and a copy's clock port is fed
+early by that much. Without it the ports' hold arcs (next section) cannot be
+met. All eight copies have the same tree, so one copy's latency serves for
+every copy.
+
+The block assumes that the two clock ports rise together. Paths between the
+clocks are timed inside the block and appear in no model, so a skew between
+the ports comes straight off their slack, which the chip's own timing cannot
+see. The slack of those paths, from the timing reports of the hand-off set
+(``make handoff``, run 9's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``cfg_clk`` setup / hold (ns)
+     - ``cfg_clk`` to ``clk`` setup / hold (ns)
+   * - ss, ``func``
+     - 2.953 / 0.681
+     - 4.546 / 0.484
+   * - tt, ``func``
+     - 4.697 / 0.264
+     - 5.224 / 0.213
+   * - ff, ``func``
+     - 5.258 / 0.151
+     - 5.588 / 0.087
+   * - ss, tt, ff, ``shift``
+     - hold as in ``func``, setup over 16 ns
+     - hold as in ``func``, setup over 17 ns
+
+A ``cfg_clk`` port that rises after ``clk`` takes its lag from the hold of the
+paths into ``cfg_clk``, and one that rises first takes its lead from the hold
+of the paths into ``clk``. The chip must therefore hold ``cfg_clk`` at each
+copy's pins within 0.151 ns after and 0.087 ns before ``clk``, its own
+variation included, and it must check this itself at every corner.
+
+Port timing
+-----------
+
+The block's constraints give each interface a budget outside the block, in
+both directions. Budgets count from the mean clock arrival at the block's own
+registers, so a chip register clocked as those registers are has the whole
+budget for its clock-to-output and wire, or for its wire and setup. The loads
+and drivers below are those that sign-off assumed at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside the block, ``func``
+     - Load on each output
+     - Driver on each input
+   * - sample stream (``smp_*``)
+     - ``clk``
+     - 5.3 ns
+     - 10 fF
+     - ``buf_4``
+   * - decision stream (``dec_*``)
+     - ``clk``
+     - 6.7 ns
+     - 20 fF
+     - ``buf_4``
+   * - AXI4-Lite (``axi_*``)
+     - ``cfg_clk``
+     - 12.0 ns
+     - 10 fF
+     - ``buf_4``
+   * - test (``scan_*``, ``test_mode``)
+     - ``clk``
+     - 6.667 ns
+     - 10 fF
+     - ``buf_4``
+   * - every port, ``shift``
+     - both at 40 ns
+     - 20.0 ns
+     - as in ``func``
+     - as in ``func``
+
+Minimum input and output delays are zero throughout. ``rst_n`` and
+``cfg_rst_n`` count from their clock port's edge and are bounded inside the
+block to one cycle of their own clock (see *Resets*). Every output is driven
+by a ``buf_4``.
+
+What the chip's timing sees is in the models. The table below collects
+their arcs by interface, relative to the clock pin's rising edge, at 10 fF
+on each output and 20 fF on the decision outputs. "Latest" is the negated
+worst setup arc, so an input may change up to that long after the edge that
+captures it. "Hold" is the time after the edge until which an input must stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ss latest / hold (ns)
+     - ff latest / hold (ns)
+     - ss clock to output, max (ns)
+     - ff clock to output, min (ns)
+   * - ``smp_valid``, ``smp_data``, ``smp_first``, ``smp_last``
+     - 1.855 / 5.495
+     - 0.948 / 2.137
+     -
+     -
+   * - ``smp_ready``
+     -
+     -
+     - 12.994
+     - 4.559
+   * - ``dec_ready``
+     - 1.757 / 5.545
+     - 0.887 / 2.109
+     -
+     -
+   * - ``dec_valid``, ``dec_data``, ``dec_first``, ``dec_last``
+     -
+     -
+     - 12.184
+     - 3.054
+   * - AXI4-Lite inputs
+     - 1.461 / 5.675
+     - 0.892 / 2.230
+     -
+     -
+   * - AXI4-Lite outputs
+     -
+     -
+     - 9.244
+     - 2.927
+   * - ``scan_in``
+     - 4.395 / 5.758
+     - 1.858 / 2.223
+     -
+     -
+   * - ``scan_out``
+     -
+     -
+     - 9.505
+     - 3.007
+
+The hold arcs are long because they carry the insertion delay. For example, at
+ss ``smp_data`` must stay until 5.495 ns after the ``clk`` pin rises. A front
+end clocked 7.130 ns after that pin, as *Clocks* asks, changes its outputs
+well after that.
+
+The largest input capacitances in the slow model are 65.2 fF on
+``cfg_clk``, 59.3 fF on one ``axi_araddr`` bit, 47.2 fF on one ``scan_in``
+bit, 44.0 fF on ``clk``, 38.5 fF on ``dec_ready``, 30.2 fF on ``test_mode``
+and 25.4 fF on ``scan_en``. Every other input is under 27 fF.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and may be asserted
+together or alone. Each passes a two-stage synchronizer on its own clock, so
+it must stay low for a number of cycles of that clock while the clock runs.
+The minimum lengths are those of the interface document (*Resets*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - At the nominal clock
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - 53.3 ns
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - 106.7 ns
+
+The first transfer after a reset can take place at the fourth edge of the
+reset's own clock after it rises. In ``test_mode`` the synchronizers are
+bypassed and the resets act directly.
+
+Configuration and streams
+-------------------------
 
 After ``cfg_rst_n`` rises, software writes ``RATIO``, ``START``, ``LEVELS``
 and ``SHIFT`` in any order and then writes 1 to ``COMMIT``. A sector takes the
 committed settings when its first beat is accepted. To change the format under
 traffic, software stages the new values and commits once; sectors already
 started keep their settings.
-
-Streams
--------
-
-The sample port sits on the west edge and expects the front end next to it:
-its budget is 5.3 ns of the 13.3 ns cycle outside the block, both ways. The
-decision port sits on the east edge, where the ECC is across the die, with
-6.7 ns outside the block and a load of 20 fF per pin. The AXI4-Lite port, the
-clocks, resets and scan ports are on the south edge, with 12 ns outside the
-block on ``cfg_clk``.
 
 The engine never loses a complete sector. Beats before the first
 ``smp_first`` after a core reset, and sectors cut by a second ``smp_first``,
@@ -47,46 +435,135 @@ end and the ECC should therefore be checked with ``COUNT``.
 Test
 ----
 
-``scan_en`` and ``test_mode`` must be held low in functional use. In scan
-shift both clock ports must carry the tester clock in phase, at 25 MHz or
-slower, and both resets must be held high. The eight chains are
-``scan_in[n]`` to ``scan_out[n]``.
+``scan_en`` and ``test_mode`` must be held low in functional use. The block
+holds eight scan chains, chain n running from ``scan_in[n]`` to
+``scan_out[n]``. Chains 0 and 1 hold 240 flip-flops and chains 2 to 7 hold 239
+(``build/flow/reports/scan_chains.txt``, run 9).
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` high and both resets
+high, and drives one clock of 25 MHz or slower into ``clk`` and ``cfg_clk``
+in phase. 240 clocks load or unload every chain. Some chains pass from
+``cfg_clk`` to ``clk`` flip-flops without lock-up latches, so the skew limit
+between the two ports under *Clocks* holds in shift too. Capture cycles, in
+which the tester may pulse a reset, are not a sign-off mode of the block.
 
 Power
 -----
 
-The block's supplies are ``VPWR`` and ``VGND``, reached on met5 straps over
-the core. The SRAM macros' energy per access comes from their typical views
-only, so their power figures are estimates. When all eight engines idle, the
-root clock gates close and only the always-on branch, the configuration
-interface and leakage draw power.
-
-Views
------
-
-``make views`` writes the hand-off set into ``build/kvtr_engine/handoff/``:
+The figures below are at tt 1.80 V 25 C with the activity of the testbench's
+sustained workload run on the routed netlist. Full load is the window of
+back-to-back sectors, idle the 2,000 cycles after it with both clocks running
+and no traffic. The macros' power rests on their typical-only Liberty, so
+every figure that includes a macro is an estimate.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Content
-   * - ``final.gds``
-     - layout with the kit's cell and macro layouts merged in
-   * - ``kvtr_engine.lef``
-     - abstract with signal pins on met2 (south edge) and met3 (east and west
-       edges), supply pins on met5, and met1 to met5 obstructed
-   * - ``kvtr_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C
-   * - ``kvtr_engine.v``
-     - routed netlist without fill and taps
-   * - ``final.spef``
-     - parasitics extracted with the platform's rules
-   * - ``kvtr_engine.sdc``
-     - functional-mode constraints as the block was closed with them
+   * - Figure
+     - One copy
+     - Source
+   * - full load, whole block (estimate)
+     - 54.47 mW, of it 15.40 mW in the macros
+     - run 9, sign-off
+   * - full load, standard cells
+     - 38.46 mW
+     - ``make power``
+   * - idle, standard cells
+     - 1.119 mW, 2.91% of full load (limit 15%)
+     - ``make power``
+   * - idle, whole block (estimate)
+     - 1.195 mW
+     - ``make power``
 
-Each Liberty model is written in a session of its own, with only that
-corner's cell library loaded. With several corners loaded, the fast model
-took the slow clock-to-output delays, which hides hold misses at the chip
-level. The macros' typical view is derated only in the slow model, as in the
-block's own constraints.
+.. list-table::
+   :header-rows: 1
+
+   * - Macro (estimate)
+     - Full load (mW)
+     - Idle (mW)
+   * - ``u_sv0.u_mem`` to ``u_sv4.u_mem``
+     - 2.661 each
+     - 0.0095 each
+   * - ``u_sb0.u_mem``
+     - 0.819
+     - 0.0095
+   * - ``u_sb1.u_mem``
+     - 0.851
+     - 0.0095
+   * - ``u_ro.u_mem``
+     - 0.364
+     - 0.0095
+
+``make power`` here ran on run 9's ``final.v`` with its nominal extraction
+(``final.nom.spef``), and its report is ``kvtr_engine_power.txt`` in the
+hand-off set. The specification allows 4 mW a macro. Eight copies draw about
+436 mW at full load and 9.6 mW in idle. When all eight idle, the root clock
+gates close and only the always-on branch, the configuration interface and
+leakage draw power.
+
+Conditions of use
+-----------------
+
+The engine is specified for ratios R from 1.0 to 1.2 samples per symbol and
+for sectors of at least the minimum length of the specification. Within that,
+it decodes correctly only while the true start of a sector lies close enough
+to the programmed start (``START``, in steps of 1/6 sample). Further off, the
+true path sits at the edge of the phase window until the window has moved,
+and a path one sample away fits as well, so the sector comes out one symbol
+late (or early, on the negative side) throughout.
+
+The reference model measures the tolerated range. It decodes sectors from
+the model's channel with 1 LSB of noise, five seeds at each of three START values
+(``START.EXTRA`` 0, 13 and 31), for every start error in sixteenths of a
+sample, and a step passes when every sector decodes to the sent bits:
+
+.. code-block:: text
+
+   python3 model/gen_cases.py --start-error --rate 1.0
+   python3 model/gen_cases.py --start-error --rate 1.1
+   python3 model/gen_cases.py --start-error --rate 1.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - Tolerated start error (sample)
+     - First failing steps
+   * - 1.0
+     - -6/16 to +6/16
+     - -7/16 (3 of 15 sectors), +7/16 (13 of 15)
+   * - 1.1
+     - -8/16 to +5/16
+     - -9/16 (1 of 15), +6/16 (5 of 15)
+   * - 1.2
+     - -9/16 to +5/16
+     - -10/16 (1 of 15), +6/16 (2 of 15)
+
+The front end must therefore place each sector's true start between 6/16
+sample before and 5/16 sample after the programmed START over the whole
+ratio range, or within 6/16 either way at R = 1.0. Rounding to the 1/6 sample
+steps of START alone can take up to 1/12 sample of that. Noisier signals were
+not swept.
+
+Renewing the figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Source
+   * - pins, outline, met5 straps, pin stubs beyond the outline
+     - ``build/flow/reports/abstract_check.txt``, written by ``make handoff``
+   * - slack between the clocks
+     - ``build/kvtr_engine/handoff/timing/*.rpt``, ``make handoff``
+   * - model latency ranges, port arcs, input capacitance
+     - ``kvtr_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``, ``make handoff``
+   * - mean clock arrival, IR drop, full-load power of the block
+     - ``report.json`` of the sign-off run
+   * - standard-cell, idle and macro power
+     - ``kvtr_engine_power.txt``, ``make power``
+   * - scan chain lengths
+     - ``build/flow/reports/scan_chains.txt``, ``make place``
+   * - tolerated start error
+     - ``python3 model/gen_cases.py --start-error --rate R``

@@ -322,12 +322,50 @@ Running the script
 .. code-block:: text
 
    make power
-   python3 scripts/power.py --netlist build/kvtr_engine/final.v --spef build/kvtr_engine/final.spef --out build/flow/power
+   python3 scripts/power.py --netlist build/kvtr_engine/final.v --spef build/kvtr_engine/final.nom.spef --out build/flow/power
+
+``make power`` keeps the printed report in ``build/flow/power/power.txt``,
+which the hand-off set takes. Since the final stage writes one extraction per
+corner, the target reads the nominal one (``final.nom.spef``), the same
+extraction as sign-off's typical corner. The figures above are from the
+single nominal ``final.spef`` that the final stage wrote before.
 
 A run takes about ten minutes: six for the Verilator build, half a minute for
 the simulation, two for cutting the VCD and one and a half for OpenROAD. With
 ``--reuse`` the script takes the simulation already in ``--out``, and
 ``--windows`` replaces the three window times.
+
+LEF abstract
+------------
+
+``make handoff`` writes the abstract with ``write_abstract_lef`` and then
+checks it with ``scripts/check_abstract.py`` against the final DEF and GDS,
+with the layer map of the platform's KLayout technology. The report is
+``build/flow/reports/abstract_check.txt``. The check fails when:
+
+- the macro's name differs from the DEF's design, or its size from the DEF's
+  die area;
+- a pin is in one file and not the other, or differs in direction, use,
+  layer or any rectangle;
+- a GDS shape on a routing layer (those with tracks in the DEF) or on an
+  obstructed layer lies outside that layer's obstructions and pins;
+- a GDS shape on any layer lies outside the outline and the pins;
+- a line of the LEF or of the DEF's pin section cannot be read, or a pin has
+  an orientation other than N.
+
+It also lists the pins by edge and group, the met5 straps, and every pin
+that reaches beyond the outline, which the integration notes quote. On run
+9's abstract it passes, with ``clk`` and ``cfg_clk`` reaching 1.0 um below
+the south edge in both files.
+
+Start error
+-----------
+
+``python3 model/gen_cases.py --start-error --rate R`` decodes sectors of the
+reference model whose true start is off the programmed one and prints the
+range of start error that decodes cleanly. With ``--require N`` it fails
+unless every error up to N/16 sample either way decodes. The integration
+notes give the ranges.
 
 Seen to fail
 ------------
@@ -366,6 +404,19 @@ committed, to see it fail:
    * - ``power.py``
      - an output folder with no passing simulation
      - fails: the workload run on the netlist did not pass
+   * - ``check_abstract.py``
+     - the abstract with its height cut to the obstructions' top, 1,605.04 um
+     - fails: outline differs from the DEF's die, and the GDS's boundary
+       shape lies outside the outline
+   * - ``check_abstract.py``
+     - the abstract with ``smp_data[3]`` renamed ``smp_data[33]``
+     - fails: one DEF pin missing from the LEF, one LEF pin not in the DEF
+   * - ``check_abstract.py``
+     - the abstract without its met4 obstruction
+     - fails: 93,713 met4 shapes of the GDS outside the obstructions and pins
+   * - ``gen_cases.py --start-error``
+     - ``--rate 1.0 --require 7``
+     - fails: +7/16 sample leaves 13 of 15 sectors with bit errors
    * - ``clock_skew.tcl``
      - the routed database of run 7, a real miss
      - fails at the slow corner: 0.757 ns over both clocks, port registers
