@@ -60,7 +60,7 @@ same SHA-256 as in its ``report.json``).
      - review
    * - ``timing/MODE_CORNER.sdc``
      - the same constraints as the timer holds them, every name resolved
-     - flat timing without the sign-off helper
+     - flat timing without the sign-off command
    * - ``kvtr_engine_power.txt``
      - full-load and idle power from the sustained workload, and each macro's
      - power budget
@@ -70,9 +70,9 @@ same SHA-256 as in its ``report.json``).
      - cell-list sign-off
 
 The two source SDC files take their port budgets from ``at_mean_arrival``, a
-helper of the sign-off command (``/opt/signoff/sdc.tcl``). Outside this
-project the files under ``timing/`` serve instead, since the timer wrote them
-with each budget's reference register named.
+procedure that the sign-off command supplies (``/opt/signoff/sdc.tcl``).
+Outside this project the files under ``timing/`` serve instead, since the
+timer wrote them with each budget's reference register named.
 
 Each Liberty model is written in an openroad session of its own, with only
 that corner's cell library and parasitics loaded. With several corners loaded
