@@ -309,7 +309,8 @@ early: $(BUILD)/3_place.odb $(SRAM_LEF_COPIES)
 
 # Continuous integration
 # The sign-off checks on the RTL and the flow up to placement share nothing, so they run side
-# by side: eight sign-off jobs and the flow's four threads.
+# by side: eight sign-off jobs and the flow's four threads. The four checks of the placed
+# database only read it, so they run side by side too.
 SIGNOFF_JOBS ?= 8
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-checks ci-flow
@@ -320,10 +321,7 @@ ci-checks:
 
 ci-flow:
 	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) early
-	$(MAKE) listing
-	$(MAKE) gated-share
+	$(MAKE) --no-print-directory -j 4 --output-sync=target check-floorplan early listing gated-share
 
 # Sign-off
 # Everything from a clean checkout to GDS, then the whole sign-off run, the project's own checks
