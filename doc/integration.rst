@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``kvtr_engine`` is one Viterbi engine of the tape drive controller, hardened
-as a flat sky130 block with its own power grid and nine SRAM macros. The
+as a flat sky130 block with its own power grid and eight SRAM macros. The
 controller places eight copies, one for each pair of tracks, and joins each to
 its front end on the west, its ECC on the east, and the configuration bus,
 clocks, resets and test controls on the south. This page gives what the chip

@@ -28,6 +28,10 @@ The three ``beat_count`` registers share that leaf and moved with it.
 Sign-off
 --------
 
+The sign-off run (``-j 8 --record``) renewed ``signoff.csv``. It ran on the
+committed flow while the run records were still uncommitted, so its report
+marks the tree as modified; run 13 below repeats it from a clean clone.
+
 .. code-block:: text
 
     pass setup/func/ss_100C_1v60: 0.24999 ns, u_out_stream.count[1]_reg/Q to u_root_gate.u_icg/GATE
@@ -42,8 +46,8 @@ Sign-off
     pass port_skew/func/ss_100C_1v60/clk: 0.18188 ns (at most 0.5); 0 of 192 port registers over
     pass slew/func/tt_025C_1v80: 117.71 ps (at most 150); 0 of 1914 pins over
     PASS  lvs          11 of 11 items passed, 1710 s
-    DRC_LINE
-    VERDICT_LINE
+    PASS  drc          3 of 3 items passed, 2823 s
+    SIGNOFF PASS kvtr_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The own checks on the same database and netlist:
 
@@ -93,4 +97,30 @@ ff gained 32 ps, since the clock trim's hold repair now reads the
 minimum-RC wires. The fast corner's port registers moved from +0.079 to
 +0.137 ns, inside the limit.
 
-CLEAN_CHECKOUT
+Run 13: the same commit from a clean checkout
+---------------------------------------------
+
+Run 13 is ``make signoff`` in a fresh clone of commit d03707c, with an empty
+``build/`` and the pinned thread counts. It rebuilt run 12 exactly: every
+database from synthesis to ``final.odb`` and the netlist ``final.v`` are
+identical byte for byte to run 12's, and the GDS differs only in the dates of
+its library and structure headers (2,700 bytes, equal length). Sign-off gave
+the same figures:
+
+.. code-block:: text
+
+    PASS  goals        4 of 4 items passed
+    PASS  record       20 of 20 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed, 2235 s
+    SIGNOFF PASS kvtr_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``goals`` holds the die area (4,183,502 um2) to the outline goal and
+``record`` every main figure to ``signoff.csv`` of run 12. The lock check does
+not apply in a clone outside the project folder; it passes in the project's
+own checkout (run 12). The own checks that ``make signoff`` runs after the
+sign-off gave run 12's figures: utilization 47.9%, 0 of 352,176 instances
+outside the list, 98.3% gated, skew 0.500 ns at ss and 0.303 ns at ff with
+port registers at +0.168 and +0.137 ns, eight chains and the reset
+simulation passing, and idle power 2.92% of full load with 2.661 mW for
+the busiest macro (an estimate). ``make signoff`` reported no failure.

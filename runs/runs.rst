@@ -122,3 +122,53 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - 0
      - 0.336
      - :doc:`r09_electrical_repair`
+   * - 10
+     - 6
+     - run 9 again from a clean checkout of 6d62b32: SIGNOFF PASS, byte for byte run 9's layout
+     - +0.072
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r10_clean_checkout`
+   * - 11
+     - 6
+     - post-route stages on the kit's extraction; own skew check failed (port registers +0.345 ns)
+     - +0.221 (flow)
+     - 0
+     - +0.051 (flow)
+     - 0
+     - not run
+     - not read
+     - :doc:`r11_kit_extraction`
+   * - 12
+     - 6
+     - judged port-register branches in the electrical repair, GDS, sign-off: SIGNOFF PASS
+     - +0.250
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r12_port_register_branches`
+   * - 13
+     - 6
+     - run 12 again from a clean checkout of d03707c: SIGNOFF PASS, run 12's layout byte for byte
+     - +0.250
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r12_port_register_branches`
+   * - 14
+     - 6
+     - shorter clock tree (trial, not kept): electrical fails, 30 clock pins over 0.5 ns
+     - +0.360
+     - 0
+     - +0.059
+     - 0
+     - not run
+     - not read
+     - :doc:`r14_clock_tree_trial`

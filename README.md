@@ -11,38 +11,40 @@ is a flat sky130 block (`sky130_fd_sc_hd` and the kit's SRAM macros) at
 
 ![Routed layout](runs/layout.png)
 
-The block is **signed off**: on the routed, filled GDS of run 9, a whole
+The block is **signed off**: on the routed, filled GDS of run 12, a whole
 `signoff run` in both modes and at every corner gives SIGNOFF PASS (29 checks
-pass; frozen, rebuilt, levels, faults and record do not apply), with nothing
-in `signoff/pending`. Every own check below passes too. Every figure names
-the run that gave it; the records are in `runs/`. Run 9 comes from the RTL
-of commit f08a9cb and the flow of the commit that adds this README text.
+pass, the outline goal among them; frozen, rebuilt, levels, faults and record
+do not apply), with nothing in `signoff/pending`. Every own check below
+passes too. Run 12 comes from the RTL of commit f08a9cb and the flow of
+commit d03707c, and `make signoff` from a clean checkout of that commit
+repeated it exactly, SIGNOFF PASS and every own check (run 13). Every
+figure names the run that gave it; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.072 ns at ss, +3.014 ns at tt, +4.198 ns at ff, `func` | run 9, sign-off |
-| Configuration clock | 37.5 MHz, edge-aligned with `clk` | timed with `clk` as related clocks | run 9, sign-off |
-| Hold | 50 ps uncertainty, every corner | +0.019 ns at ff, +0.086 ns at tt, +0.375 ns at ss, both modes | run 9, sign-off |
-| Shift mode | 25 MHz tester clock on both ports | setup +13.107 ns at ss; hold as in `func` | run 9, sign-off |
+| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.250 ns at ss, +3.117 ns at tt, +4.264 ns at ff, `func` | run 12, sign-off |
+| Configuration clock | 37.5 MHz, edge-aligned with `clk` | timed with `clk` as related clocks | run 12, sign-off |
+| Hold | 50 ps uncertainty, every corner | +0.051 ns at ff, +0.135 ns at tt, +0.409 ns at ss, both modes | run 12, sign-off |
+| Shift mode | 25 MHz tester clock on both ports | setup +13.083 ns at ss; hold as in `func` | run 12, sign-off |
 | Throughput | at most 560 cycles a sector | 520 cycles | bench `test=workload` |
 | Phase offsets | 6 to 8, nearest to 37,000 instances | P = 6: 43,542 cells after synthesis | run 3 |
-| Instances | about 37,000 | 51,844 placed standard cells without fill, taps and diodes; 43,536 after synthesis in sign-off's count | run 9 |
-| Outline | 1.6:1, 45% starting utilization | 2,587 um x 1,617 um die; 47.9% utilization routed (`make check-final`) | run 9 |
-| Flip-flops behind clock gates | at least 92% | 98.3% of 1,914 (`make gated-share-final`) | run 9 |
-| Cell list | no excluded instance | 0 of 352,112 instances outside the list, fill and taps included (`make listing-final`) | run 9 |
-| Clock skew | within 0.6 ns over both clocks | 0.554 ns at ss, 0.241 ns at ff (`make clock-skew-final`) | run 9 |
-| Port registers | within 0.2 ns of their clock's mean (review finding R5) | +0.190 ns at ss, +0.079 ns at ff (`make clock-skew-final`); sign-off's clocks check passes at 0.174 ns | run 9 |
-| Clock-pin slew | sign-off's 150 ps at tt | 117 ps at tt, none of 1,914 pins over | run 9, sign-off |
-| Slew and load | 0.5 ns, Liberty's load limits | 0.424 ns worst at ss (an SRAM address pin), no pin over; 19.2 fF worst SRAM read pin against 27.56 fF | run 9, sign-off |
-| Scan | eight chains, lengths within one | 8 chains of 239 and 240; shift simulation passes (`make scan-shift`) | run 9 |
-| Reset | no control output unknown after reset | 11 control outputs known at every edge from the fourth after release, the first that can carry a transfer, on the RTL and the routed netlist (`make reset-x`) | run 9 |
-| Power at full load | | 54.5 mW (macros 15.4 mW), tt | run 9, sign-off |
-| Idle power | at most 15% of full load (standard cells) | 2.89% (1.12 of 38.7 mW; 326 of 52,103 driven nets without extracted parasitics) (`make power`) | run 9 |
-| SRAM power | at most 4 mW a macro (estimate) | 2.66 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 9 |
-| Static IR drop | within 3% per rail | 0.013% (0.23 mV) on VPWR, 0.017% (0.31 mV) on VGND, fed over the met5 pins | run 9, sign-off |
-| DRC, LVS, antennas | clean | DRC clean (236 rules), LVS clean, no antenna violation, no router violation | run 9, sign-off |
-| Gate simulation | the bench on both netlists | 24 of 24 runs pass, R1 to R4 included | run 9, sign-off |
-| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of 599 lines and 192 branches; 27 of 30 and 18 of 20 mutants caught | run 9, sign-off |
+| Instances | about 37,000 | 51,837 placed standard cells without fill, taps and diodes; 43,536 after synthesis in sign-off's count | run 12 |
+| Outline | 1.6:1, 45% starting utilization, die at most 4,184,000 um2 | 2,587.2 um x 1,617 um die (4,183,502 um2); 47.9% utilization routed (`make check-final`) | run 12 |
+| Flip-flops behind clock gates | at least 92% | 98.3% of 1,914 (`make gated-share-final`) | run 12 |
+| Cell list | no excluded instance | 0 of 352,176 instances outside the list, fill and taps included (`make listing-final`) | run 12 |
+| Clock skew | within 0.6 ns over both clocks | 0.500 ns at ss, 0.303 ns at ff (`make clock-skew-final`) | run 12 |
+| Port registers | within 0.2 ns of their clock's mean (review finding R5) | +0.168 ns at ss, +0.137 ns at ff (`make clock-skew-final`); sign-off's clocks check passes at 0.182 ns | run 12 |
+| Clock-pin slew | sign-off's 150 ps at tt | 118 ps at tt, none of 1,914 pins over | run 12, sign-off |
+| Slew and load | 0.5 ns, Liberty's load limits | 0.417 ns worst at ss (an SRAM address pin), no pin over; 19.2 fF worst SRAM read pin against 27.56 fF | run 12, sign-off |
+| Scan | eight chains, lengths within one | 8 chains of 239 and 240; shift simulation passes (`make scan-shift`) | run 12 |
+| Reset | no control output unknown after reset | 11 control outputs known at every edge from the fourth after release, the first that can carry a transfer, on the RTL and the routed netlist (`make reset-x`) | run 12 |
+| Power at full load | | 54.4 mW (macros 15.4 mW against the 32 mW goal, an estimate), tt | run 12, sign-off |
+| Idle power | at most 15% of full load (standard cells) | 2.92% (1.12 of 38.4 mW) (`make power`) | run 12 |
+| SRAM power | at most 4 mW a macro (estimate) | 2.66 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 12 |
+| Static IR drop | within 3% per rail | 0.017% (0.31 mV) worst, fed over the met5 pins | run 12, sign-off |
+| DRC, LVS, antennas | clean | DRC clean (236 rules), LVS clean, no antenna violation, no router violation | run 12, sign-off |
+| Gate simulation | the bench on both netlists | 24 of 24 runs pass, R1 to R4 included | run 12, sign-off |
+| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of lines and branches; 27 of 30 and 18 of 20 mutants caught | run 12, sign-off |
 
 ## Using it
 
@@ -66,7 +68,8 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and every own check below; fails if any of them fails |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `route-repair`, `clock-trim`, `electrical-repair`, `final`, `gds` | the flow stages, each saving its database under `build/kvtr_engine/`; from routing on, each stage also writes its parasitics at the slow (maximum RC) and fast (minimum RC) corners, extracted with the kit's rules as sign-off extracts them (`electrical-repair` runs two rounds) |
 | `make picture` | the small layout picture `runs/layout.png` from the final database (needs ImageMagick's `convert`) |
-| `make views` | hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make handoff` (or `make views`) | the hand-off set in `build/kvtr_engine/handoff`: GDS, LEF abstract checked against the DEF and GDS, netlists with and without physical cells, Liberty and worst-path reports for each corner on its own extraction, both modes' SDC, SPEF for each corner, power report, cell listing and SHA256SUMS |
+| `python3 model/gen_cases.py --start-error --rate R` | the range of start error, in sixteenths of a sample, that the model decodes cleanly at ratio R |
 | `make check-floorplan`, `check-final` | utilization, outline, keep-outs, pin sides, macro orientation, clock pins, chains and routing layers, on the placed and the final database |
 | `make listing`, `listing-final` | every instance by cell, none outside the cell list |
 | `make gated-share`, `gated-share-final` | share of flip-flops behind a clock gate |
@@ -76,31 +79,42 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
-A whole `make signoff` takes about three hours on 15 cores and is not part of
-CI.
+The sign-off checks run beside the flow to placement, and the four checks of
+the placed database run side by side. A local run from a clean clone with an
+empty HOME took 1,253 s (20.9 minutes), with another run's power simulation
+on the machine for most of it; synthesis and placement take most of that
+time, and the 20-minute aim is not met. A whole
+`make signoff` takes about three and a half hours on 15 cores and is not
+part of CI.
 
 ## Status
 
 Closed: the specification, interface and review table; the reference model
 and cases; the full-size RTL, now frozen; the testbench with twelve runs;
 constraints for both modes; the flow from synthesis through routing, three
-post-route repair stages (the third, electrical, run in two rounds), fill and
-GDS, with the hand-off views; `make signoff`. On the routed block of run 9
-every sign-off check passes: slack (setup and hold, both modes, every
-corner), electrical (slew, load and fanout), clocks, crossings, DRC, LVS,
-antennas, routing, IR drop, power, gate simulation, equivalence, structure
-and the RTL match. Every own check passes: utilization and outline, cell
+post-route stages (route repair, clock trim and electrical repair in two
+rounds) that extract their parasitics as sign-off does, fill and GDS; the
+hand-off set; `make signoff`. On the routed block of run 12 every sign-off
+check passes, and every own check passes: utilization and outline, cell
 listing, clock-gated share, clock skew and port registers, scan shift,
-four-state reset, idle and per-macro power.
+four-state reset, idle and per-macro power. A clean checkout of run 9's
+commit repeated run 9 byte for byte (run 10).
 
-Margins that stay thin, each in `runs/r09_electrical_repair.rst`:
+What stays thin or open:
 
-- setup at ss is +0.072 ns and hold at ff +0.019 ns in sign-off;
-- the port registers are 10 ps inside the 0.2 ns limit at ss;
+- hold at ff is +0.051 ns, and setup at ss +0.250 ns on a clock-gate enable;
+- the port registers are 32 ps inside the 0.2 ns limit at ss (+0.168 ns);
+- the slowest SRAM address pin has 0.417 ns of slew against 0.5 ns;
+- the mean clock insertion is 7.3 ns at ss, more than half the period; a
+  shorter tree was tried (see `runs/`) and is not in this flow;
 - the macro paths and macro power rest on the SRAMs' typical view only, so
   sign-off marks them as estimates;
-- the flow's own extraction reads up to 65 ps less slew than sign-off's on
-  long nets, which the electrical repair allows for with its 0.42 ns level.
+- a sector whose true start lies too far from the programmed `START` can
+  come out a symbol late. The model check passes start errors of -6/16 to
+  +6/16 sample at R = 1.0, -8/16 to +5/16 at R = 1.1 and -9/16 to +5/16 at
+  R = 1.2 (`python3 model/gen_cases.py --start-error --rate R`);
+- `signoff run --release` has not been run;
+- CI took 20.9 minutes in its one local run, against the 20-minute aim.
 
 ## RTL freeze
 
