@@ -33,9 +33,9 @@ the layout. It was not traced further.
 
 Sign-off gave ``SIGNOFF PASS`` with 29 checks passing, ``goals`` (the new
 outline goal included) and ``record`` (every main figure within 2% of
-``signoff.csv``) among them. The lock check reads "no ../shared/lock, so
-nothing was compared" in a clone outside the project folder, as in CI; it
-passes in the project's own checkout. Every own check passed with run 9's
+``signoff.csv``) among them. The lock check does not apply in a clone
+outside the project folder, as in CI, since it finds no locked copy to
+compare; it passes in the project's own checkout. Every own check passed with run 9's
 figures: utilization 47.9%, 0 instances outside the cell list, 98.3% of
 1,914 flip-flops gated, skew 0.554 ns at ss and 0.241 ns at ff with port
 registers at +0.190 and +0.079 ns, eight scan chains and the reset
