@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
 .PHONY: all celllist srams synth floorplan place cts groute droute route-repair clock-trim electrical-repair final picture gds handoff views check-floorplan listing \
   gated-share clock-skew early ci ci-checks ci-flow derate signoff check-final listing-final gated-share-final \
-  clock-skew-final scan-shift reset-x power clean FORCE
+  clock-skew-final scan-shift reset-x power release clean FORCE
 all: place
 
 # Content stamps
@@ -333,6 +333,11 @@ signoff: $(BUILD)/final.gds $(FINAL_SPEFS) $(SRAM_LEF_COPIES)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || failed="signoff"; \
 	for check in $(OWN_CHECKS) handoff; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi
+
+# The release bars: the whole sign-off run again with every goal a bar and nothing allowed to
+# stand open. It reads what `make signoff` built and writes beside that run's folder.
+release: $(BUILD)/final.gds $(FINAL_SPEFS) $(SRAM_LEF_COPIES)
+	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)-release
 
 clean:
 	rm -rf $(BUILD) $(WORK)

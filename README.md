@@ -66,6 +66,7 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks; the model's self-test; synthesis, floorplan and placement; the floorplan and scan check; `signoff run --early` on the placed database; the cell listing; the clock-gated share |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and every own check below; fails if any of them fails |
+| `make release` | `signoff run --release` (every goal a bar, nothing may stand open) on what `make signoff` built, into `build/signoff/kvtr_engine-release` |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `route-repair`, `clock-trim`, `electrical-repair`, `final`, `gds` | the flow stages, each saving its database under `build/kvtr_engine/`; from routing on, each stage also writes its parasitics at the slow (maximum RC) and fast (minimum RC) corners, extracted with the kit's rules as sign-off extracts them (`electrical-repair` runs two rounds) |
 | `make picture` | the small layout picture `runs/layout.png` from the final database (needs ImageMagick's `convert`) |
 | `make handoff` (or `make views`) | the hand-off set in `build/kvtr_engine/handoff`: GDS, LEF abstract checked against the DEF and GDS, netlists with and without physical cells, Liberty and worst-path reports for each corner on its own extraction, both modes' SDC, SPEF for each corner, power report, cell listing and SHA256SUMS |
