@@ -9,12 +9,13 @@ clocks, resets and test controls on the south. This page gives what the chip
 needs to place, supply, clock and time the copies, and the conditions under
 which an engine decodes correctly.
 
-The figures come from run 9, the routed database that passed sign-off, in
-three ways: from sign-off's own run of it (``build/signoff/kvtr_engine``,
-``report.json``), from the hand-off set that ``make handoff`` builds from it,
-and from the commands named beside them. Each figure is given once, in a table
-that names its source. When the release run replaces run 9, the sources in
-*Renewing the figures* are run again and the tables updated from them.
+The figures come from run 15, the release run: ``make signoff`` from a clean
+checkout of commit 05cd4e6 (release 1.0), which passed sign-off and built the
+hand-off set. They are read in three ways: from sign-off's own run of it
+(``build/signoff/kvtr_engine``, ``report.json``), from the hand-off set, and
+from the commands named beside them. ``python3 scripts/integration_figures.py``
+prints every one of them from a build. Each figure is given once, in a table
+that names its source.
 
 Hand-off set
 ------------
@@ -22,7 +23,10 @@ Hand-off set
 ``make handoff`` writes the set into ``build/kvtr_engine/handoff/``, each
 file from the final database and its three extractions. ``SHA256SUMS`` in the
 same folder lists every file. The GDS is the one that sign-off judged (the
-same SHA-256 as in its ``report.json``).
+same SHA-256 as in its ``report.json``). Nothing of the set is committed except
+the release run's cell listing and short excerpts of its timing and power
+reports, in ``runs/r15_release_cells.txt`` and
+``runs/r15_release_excerpts.txt`` (written by ``scripts/release_record.py``).
 
 .. list-table::
    :header-rows: 1
@@ -187,19 +191,19 @@ points where the chip feeds them.
    :header-rows: 1
 
    * - Rail
-     - Static drop (run 9, sign-off, tt)
+     - Static drop (run 15, sign-off, tt)
      - Worst at
    * - ``VPWR``
      - 0.228 mV (0.0127%)
      - ``u_sv4.u_mem``
    * - ``VGND``
-     - 0.309 mV (0.0172%)
+     - 0.311 mV (0.0173%)
      - ``clkrelay_1017516``
 
 The specification allows 3% a rail, 54 mV at 1.8 V, shared between the
 block and the chip because their drops add. The block takes 0.31 mV of it,
 which leaves the rest to the chip's grid and to the straps themselves. At the
-full-load power under *Power* each copy draws 30.3 mA at 1.8 V.
+full-load power under *Power* each copy draws 30.2 mA at 1.8 V.
 
 Clocks
 ------
@@ -224,23 +228,25 @@ the range from the port itself, as their ``min_clock_tree_path`` and
      - ``cfg_clk`` mean (ns)
      - ``cfg_clk`` model range (ns)
    * - ss 1.60 V 100 C
-     - 7.130
-     - 5.088 to 7.161
-     - 7.217
-     - 6.919 to 7.074
+     - 7.151
+     - 5.101 to 7.174
+     - 7.321
+     - 7.029 to 7.182
    * - tt 1.80 V 25 C
-     - 3.991
-     - 2.815 to 4.106
-     - 4.157
-     - 3.999 to 4.082
+     - 4.003
+     - 2.823 to 4.112
+     - 4.214
+     - 4.059 to 4.143
    * - ff 1.95 V -40 C
-     - 2.633
-     - 1.850 to 2.736
-     - 2.748
-     - 2.653 to 2.706
+     - 2.641
+     - 1.855 to 2.739
+     - 2.789
+     - 2.697 to 2.750
 
-Means are from sign-off's ``clock_arrival`` figures of run 9, ranges from the
-rising-edge arcs of the three models.
+Means are from sign-off's ``clock_arrival`` figures of run 15, ranges from the
+rising-edge arcs of the three models. A mean can exceed the model's upper end
+(``cfg_clk``), because the mean includes the ``clkbuf_8`` at the port and the
+model does not.
 
 The chip's tree must allow for this latency. Each copy's clock pins are
 sinks with the models' insertion delay, so the registers around a copy are
@@ -253,7 +259,7 @@ The block assumes that the two clock ports rise together. Paths between the
 clocks are timed inside the block and appear in no model, so a skew between
 the ports comes straight off their slack, which the chip's own timing cannot
 see. The slack of those paths, from the timing reports of the hand-off set
-(``make handoff``, run 9's database):
+(``make handoff``, run 15):
 
 .. list-table::
    :header-rows: 1
@@ -262,14 +268,14 @@ see. The slack of those paths, from the timing reports of the hand-off set
      - ``clk`` to ``cfg_clk`` setup / hold (ns)
      - ``cfg_clk`` to ``clk`` setup / hold (ns)
    * - ss, ``func``
-     - 2.953 / 0.681
-     - 4.546 / 0.484
+     - 3.025 / 0.573
+     - 4.458 / 0.571
    * - tt, ``func``
-     - 4.697 / 0.264
-     - 5.224 / 0.213
+     - 4.737 / 0.202
+     - 5.179 / 0.261
    * - ff, ``func``
-     - 5.258 / 0.151
-     - 5.588 / 0.087
+     - 5.288 / 0.103
+     - 5.553 / 0.123
    * - ss, tt, ff, ``shift``
      - hold as in ``func``, setup over 16 ns
      - hold as in ``func``, setup over 17 ns
@@ -277,7 +283,7 @@ see. The slack of those paths, from the timing reports of the hand-off set
 A ``cfg_clk`` port that rises after ``clk`` takes its lag from the hold of the
 paths into ``cfg_clk``, and one that rises first takes its lead from the hold
 of the paths into ``clk``. The chip must therefore hold ``cfg_clk`` at each
-copy's pins within 0.151 ns after and 0.087 ns before ``clk``, its own
+copy's pins within 0.103 ns after and 0.123 ns before ``clk``, its own
 variation included, and it must check this itself at every corner.
 
 Port timing
@@ -343,55 +349,57 @@ captures it. "Hold" is the time after the edge until which an input must stay.
      - ss clock to output, max (ns)
      - ff clock to output, min (ns)
    * - ``smp_valid``, ``smp_data``, ``smp_first``, ``smp_last``
-     - 1.855 / 5.495
-     - 0.948 / 2.137
+     - 1.961 / 5.604
+     - 1.011 / 2.170
      -
      -
    * - ``smp_ready``
      -
      -
-     - 12.994
-     - 4.559
+     - 13.031
+     - 4.568
    * - ``dec_ready``
-     - 1.757 / 5.545
-     - 0.887 / 2.109
+     - 1.989 / 5.562
+     - 0.964 / 2.115
      -
      -
    * - ``dec_valid``, ``dec_data``, ``dec_first``, ``dec_last``
      -
      -
-     - 12.184
-     - 3.054
+     - 12.194
+     - 3.060
    * - AXI4-Lite inputs
-     - 1.461 / 5.675
-     - 0.892 / 2.230
+     - 1.556 / 5.790
+     - 0.930 / 2.276
      -
      -
    * - AXI4-Lite outputs
      -
      -
-     - 9.244
-     - 2.927
+     - 9.339
+     - 2.971
    * - ``scan_in``
-     - 4.395 / 5.758
-     - 1.858 / 2.223
+     - 4.204 / 5.483
+     - 1.772 / 2.146
      -
      -
    * - ``scan_out``
      -
      -
-     - 9.505
-     - 3.007
+     - 9.518
+     - 3.012
 
-The hold arcs are long because they carry the insertion delay. For example, at
-ss ``smp_data`` must stay until 5.495 ns after the ``clk`` pin rises. A front
-end clocked 7.130 ns after that pin, as *Clocks* asks, changes its outputs
-well after that.
+Clock-to-output figures are interpolated at the load named above, over both
+output edges. The hold arcs are long because they carry the insertion delay.
+For example, at ss ``smp_data`` must stay until 5.604 ns after the ``clk`` pin
+rises. A front end clocked 7.151 ns after that pin, as *Clocks* asks, changes
+its outputs well after that.
 
-The largest input capacitances in the slow model are 65.2 fF on
-``cfg_clk``, 59.3 fF on one ``axi_araddr`` bit, 47.2 fF on one ``scan_in``
-bit, 44.0 fF on ``clk``, 38.5 fF on ``dec_ready``, 30.2 fF on ``test_mode``
-and 25.4 fF on ``scan_en``. Every other input is under 27 fF.
+The largest input capacitances in the slow model are 66.8 fF on one
+``axi_araddr`` bit, 63.3 fF on ``cfg_clk``, 44.0 fF on ``clk``, 40.5 fF on
+one ``scan_in`` bit, 38.5 fF on ``dec_ready``, 29.8 fF on ``test_mode``,
+26.8 fF on one ``axi_wdata`` bit and 25.4 fF on ``scan_en``. Every other input
+is at most 24.0 fF.
 
 Resets
 ------
@@ -438,7 +446,7 @@ Test
 ``scan_en`` and ``test_mode`` must be held low in functional use. The block
 holds eight scan chains, chain n running from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 and 1 hold 240 flip-flops and chains 2 to 7 hold 239
-(``build/flow/reports/scan_chains.txt``, run 9).
+(``build/flow/reports/scan_chains.txt``, run 15).
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high and both resets
 high, and drives one clock of 25 MHz or slower into ``clk`` and ``cfg_clk``
@@ -463,17 +471,17 @@ every figure that includes a macro is an estimate.
      - One copy
      - Source
    * - full load, whole block (estimate)
-     - 54.47 mW, of it 15.40 mW in the macros
-     - run 9, sign-off
+     - 54.44 mW, of it 15.40 mW in the macros
+     - run 15, sign-off
    * - full load, standard cells
-     - 38.46 mW
-     - ``make power``
+     - 38.44 mW
+     - ``make power``, run 15
    * - idle, standard cells
-     - 1.119 mW, 2.91% of full load (limit 15%)
-     - ``make power``
+     - 1.122 mW, 2.92% of full load (limit 15%)
+     - ``make power``, run 15
    * - idle, whole block (estimate)
-     - 1.195 mW
-     - ``make power``
+     - 1.198 mW
+     - ``make power``, run 15
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +502,7 @@ every figure that includes a macro is an estimate.
      - 0.364
      - 0.0095
 
-``make power`` here ran on run 9's ``final.v`` with its nominal extraction
+``make power`` here ran on run 15's ``final.v`` with its nominal extraction
 (``final.nom.spef``), and its report is ``kvtr_engine_power.txt`` in the
 hand-off set. The specification allows 4 mW a macro. Eight copies draw about
 436 mW at full load and 9.6 mW in idle. When all eight idle, the root clock
@@ -547,6 +555,11 @@ not swept.
 
 Renewing the figures
 --------------------
+
+``python3 scripts/integration_figures.py`` prints the figures below from a
+build that has been through ``make signoff``, and stops with an error where a
+file, a report section or a figure is missing. The table names where each
+comes from.
 
 .. list-table::
    :header-rows: 1

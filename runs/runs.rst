@@ -172,3 +172,13 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - not run
      - not read
      - :doc:`r14_clock_tree_trial`
+   * - 15
+     - 6
+     - release 1.0: clean checkout of 05cd4e6 through GDS and the hand-off set; ``signoff run --release``: SIGNOFF PASS, nothing open
+     - +0.250
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r15_release`
