@@ -14,8 +14,8 @@ checkout of commit 05cd4e6 (release 1.0), which passed sign-off and built the
 hand-off set. They are read in three ways: from sign-off's own run of it
 (``build/signoff/kvtr_engine``, ``report.json``), from the hand-off set, and
 from the commands named beside them. ``python3 scripts/integration_figures.py``
-prints every one of them from a build. Each figure is given once, in a table
-that names its source.
+prints every figure here that a build holds. Each figure is given once, in a
+table that names its source.
 
 Hand-off set
 ------------

@@ -367,6 +367,22 @@ range of start error that decodes cleanly. With ``--require N`` it fails
 unless every error up to N/16 sample either way decodes. The integration
 notes give the ranges.
 
+Release record and integration figures
+--------------------------------------
+
+Two scripts only read what a build made, and write nothing that a check
+relies on. ``scripts/release_record.py`` copies the hand-off set's cell
+listing into ``runs/`` under a header that names the run and commit, and
+writes short excerpts of the hand-off timing reports (summary lines and the
+worst setup and hold path of each mode at each corner) and of the power
+report. It stops without writing when the listing does not end in a pass with
+no instance outside the list, when the listing's checksum differs from the
+one in the set's ``SHA256SUMS``, or when a report or one of its sections is
+missing. ``scripts/integration_figures.py`` prints every figure that the
+integration notes give, from the three Liberty models, the timing and power
+reports, the abstract check, the scan chain report and sign-off's
+``report.json``, and stops on a missing file, section or figure.
+
 Seen to fail
 ------------
 
@@ -417,6 +433,23 @@ committed, to see it fail:
    * - ``gen_cases.py --start-error``
      - ``--rate 1.0 --require 7``
      - fails: +7/16 sample leaves 13 of 15 sectors with bit errors
+   * - ``release_record.py``
+     - run 15's hand-off set with the listing's closing line changed to one
+       instance outside the list
+     - fails: the listing does not end in a pass with no instance outside
+       the list; nothing written
+   * - ``release_record.py``
+     - the same with one cell's count changed from 1 to 2, closing lines kept
+     - fails: the listing's checksum is not the one in ``SHA256SUMS``
+   * - ``release_record.py``
+     - the same without ``timing/shift_fast.rpt``
+     - fails: the report is missing
+   * - ``integration_figures.py``
+     - run 15's ``report.json`` without the ``ir`` check
+     - fails: no items of the ir check
+   * - ``integration_figures.py``
+     - run 15's fast model without its ``min_clock_tree_path`` arcs
+     - fails: no rising clock-tree arcs on ``clk``
    * - ``clock_skew.tcl``
      - the routed database of run 7, a real miss
      - fails at the slow corner: 0.757 ns over both clocks, port registers

@@ -106,8 +106,9 @@ are written by ``scripts/release_record.py`` from the hand-off set, which
 stops without writing when the listing does not end in a pass with no
 instance outside the list, when the listing's checksum is not the one in the
 set's ``SHA256SUMS``, or when a report or a section of one is missing. Each of
-those three faults was put into a copy of the set once, and the script
-stopped with an error each time.
+those three faults was put into a copy of the set once (a closing line with
+one instance outside, one cell's count changed, a timing report removed), and
+the script stopped with an error each time, writing nothing.
 
 In the hand-off timing reports the worst ``min`` path of ``func`` at ss is a
 removal check (+0.333 ns, ``u_cfg_reset.logic_q_reg`` to a ``RESET_B`` pin),
@@ -128,4 +129,5 @@ Not done
 
 - The hand-off set's Liberty models and timing reports were not read back by
   a chip-level flow; they were written and summarised only.
-- The CI run of this commit was not repeated locally before the release run.
+- CI was run locally only after the release run, on the commit that adds
+  this record (from a clean clone, empty HOME): it passed in 479 s.

@@ -85,12 +85,12 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 The sign-off checks run beside the flow to placement, and the four checks of
-the placed database run side by side. A local run from a clean clone with an
-empty HOME took 1,253 s (20.9 minutes), with another run's power simulation
-on the machine for most of it; synthesis and placement take most of that
-time, and the 20-minute aim is not met. A whole
-`make signoff` takes about three and a half hours on 15 cores and is not
-part of CI.
+the placed database run side by side. A local run from a clean clone of the
+release record's commit, with an empty HOME and nothing else on the machine,
+took 479 s (8.0 minutes) and passed. Earlier runs on a loaded machine took
+about 21 minutes, against the 20-minute aim; synthesis and placement take most
+of the time, and their thread count is pinned. A whole `make signoff` took 86
+minutes on 15 cores with nothing else running (run 15) and is not part of CI.
 
 ## Status
 
@@ -124,7 +124,8 @@ What stays thin or open:
   come out a symbol late. The model check passes start errors of -6/16 to
   +6/16 sample at R = 1.0, -8/16 to +5/16 at R = 1.1 and -9/16 to +5/16 at
   R = 1.2 (`python3 model/gen_cases.py --start-error --rate R`);
-- CI took 20.9 minutes in its one local run, against the 20-minute aim.
+- CI's time depends on the machine's load: 8.0 minutes on an idle machine,
+  about 21 minutes on a loaded one, against the 20-minute aim.
 
 ## RTL freeze
 
