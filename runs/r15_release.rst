@@ -77,6 +77,16 @@ The main items of the release run:
     figures: power_mw=54.445 macro_power_mw=15.398 ir_drop_pct=0.017278 drc_violations=0
              router_violations=0 clock_latency_ns=7.3206 clock_skew_ns=0.42983 utilisation_pct=47.999
 
+The same release run on the same build, from the checkout at commit
+57717ce (this record, the integration notes and the README on top of
+05cd4e6), gave the same verdict:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 955 s
+    SIGNOFF PASS kvtr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Own checks
 ----------
 

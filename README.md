@@ -18,8 +18,9 @@ gives SIGNOFF PASS in both modes and at every corner with nothing open: 30
 checks pass, the lock, the outline and macro-power goals and the record among
 them, and frozen, rebuilt, levels and faults do not apply. `signoff/pending`
 is empty. Every own check below passes on the same build. Run 15 gave the
-figures of runs 12 and 13, the first sign-off of this flow (commit d03707c)
-and its repeat from a clean checkout. Every figure names the run that gave it;
+figures of run 12, this flow's sign-off at commit d03707c, and of run 13, its
+repeat from a clean checkout. The release bars pass on the same build at the
+commit that adds the release record too. Every figure names the run that gave it;
 the records are in `runs/`, the release run's in `runs/r15_release.rst` with
 its cell listing (`runs/r15_release_cells.txt`) and report excerpts
 (`runs/r15_release_excerpts.txt`).
