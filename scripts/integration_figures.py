@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Print the figures that the integration notes give, from one run's build and sign-off report.
-
-Sources, each named beside its figures:
-  BUILD/handoff/kvtr_engine_{slow,typical,fast}.lib   clock-tree ranges, port arcs, input capacitance
-  BUILD/handoff/timing/MODE_CORNER.rpt                slack of the paths between the two clocks
-  BUILD/handoff/kvtr_engine_power.txt                 standard-cell, idle and macro power
-  WORK/reports/abstract_check.txt                     outline, pins and met5 straps
-  WORK/reports/scan_chains.txt                        scan chain lengths
-  the sign-off run's report.json                      mean clock arrival, static drop, block power
-A missing file, or a section or figure that is not found, stops the script with an error.
-"""
+"""Print the integration notes' figures from one build and its sign-off report."""
 
 import argparse
 import json
@@ -323,7 +313,7 @@ def scan_section(work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/kvtr_engine")
     parser.add_argument("--work", default="build/flow")
     parser.add_argument("--report", default=f"build/signoff/{DESIGN}/report.json")

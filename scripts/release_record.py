@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Write the committed record of a release run from its hand-off set.
-
-Two files are written under runs/:
-  PREFIX_cells.txt     the cell-list listing of the final routed netlist, as `make handoff` built it
-                       with scripts/cell_listing.py, under a header that names the run and commit;
-  PREFIX_excerpts.txt  short excerpts of the hand-off timing reports (each mode at each corner) and
-                       of the power report.
-Any missing file, missing section or failed listing stops the script with an error; nothing is
-written then.
-"""
+"""Write the release run's cell listing and report excerpts under runs/ from its hand-off set."""
 
 import argparse
 import hashlib
@@ -109,7 +100,7 @@ def power(handoff):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, type=Path, help="the hand-off folder of the release run")
     parser.add_argument("--run", required=True, help="the run's name in the records, such as 'run 15'")
     parser.add_argument("--commit", required=True, help="the commit that the run was built from")
