@@ -20,8 +20,16 @@ set stream_span 250.0
 # Clocks under the clock gap
 lassign $clock_gap gap_x0 gap_x1
 set gap_centre [expr {0.46 * round(($gap_x0 + $gap_x1) / 2 / 0.46) + 0.23}]
-place_pin -pin_name clk -layer met2 -location [list [expr {$gap_centre - 4.6}] $die_y0] -pin_size {0.28 2.0}
-place_pin -pin_name cfg_clk -layer met2 -location [list [expr {$gap_centre + 4.6}] $die_y0] -pin_size {0.28 2.0}
+# Each pin is 2 um long and lies inside the outline with its outer edge on it; the location is
+# the pin's centre.
+place_pin -pin_name clk -layer met2 -location [list [expr {$gap_centre - 4.6}] [expr {$die_y0 + 1.0}]] \
+  -pin_size {0.28 2.0}
+place_pin -pin_name cfg_clk -layer met2 -location [list [expr {$gap_centre + 4.6}] [expr {$die_y0 + 1.0}]] \
+  -pin_size {0.28 2.0}
+# The abstract and the DEF give both clock ports USE CLOCK.
+foreach name {clk cfg_clk} {
+  [[ord::get_db_block] findBTerm $name] setSigType CLOCK
+}
 
 # Sample stream
 set_io_pin_constraint -pin_names [ports {^smp_}] \
@@ -40,3 +48,77 @@ set_io_pin_constraint -pin_names [ports {^(rst_n|cfg_rst_n|scan_en|test_mode|sca
   -region bottom:[expr {$gap_x1 + 20.0}]-[expr {$gap_x1 + 420.0}]
 
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
+
+# Edge keep-out
+# Signal wires keep 1 um from the outline, so that a copy of the block needs no halo beyond
+# its outline for the chip's own wires. Each routing layer is obstructed in a 1 um strip along
+# every edge, except over each pin and 0.5 um either side of it, where the pin's own wire
+# comes in.
+set keepout 1.0
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die_box [$block getDieArea]
+set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+set band [expr {round($keepout * $micron)}]
+set side_gap [expr {round(0.5 * $micron)}]
+# Pin spans along each edge, in database units
+set spans {west {} east {} south {} north {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {$x0 <= [lindex $die 0]} {
+        dict lappend spans west [list [expr {$y0 - $side_gap}] [expr {$y1 + $side_gap}]]
+      } elseif {$x1 >= [lindex $die 2]} {
+        dict lappend spans east [list [expr {$y0 - $side_gap}] [expr {$y1 + $side_gap}]]
+      } elseif {$y0 <= [lindex $die 1]} {
+        dict lappend spans south [list [expr {$x0 - $side_gap}] [expr {$x1 + $side_gap}]]
+      } elseif {$y1 >= [lindex $die 3]} {
+        dict lappend spans north [list [expr {$x0 - $side_gap}] [expr {$x1 + $side_gap}]]
+      } else {
+        utl::error FLW 60 "pin [$bterm getName] does not reach the outline"
+      }
+    }
+  }
+}
+# Stretches of each edge between the pin spans
+proc open_stretches {start end spans} {
+  set stretches {}
+  set from $start
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $from} {
+      lappend stretches [list $from $low]
+    }
+    set from [expr {max($from, $high)}]
+  }
+  if {$from < $end} {
+    lappend stretches [list $from $end]
+  }
+  return $stretches
+}
+lassign $die dx0 dy0 dx1 dy1
+set keepout_boxes 0
+foreach layer_name {met1 met2 met3 met4} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach side {west east south north} {
+    set vertical [expr {$side in {west east}}]
+    set stretches [open_stretches [expr {$vertical ? $dy0 : $dx0}] [expr {$vertical ? $dy1 : $dx1}] \
+      [dict get $spans $side]]
+    foreach stretch $stretches {
+      lassign $stretch low high
+      switch $side {
+        west { set box [list $dx0 $low [expr {$dx0 + $band}] $high] }
+        east { set box [list [expr {$dx1 - $band}] $low $dx1 $high] }
+        south { set box [list $low $dy0 $high [expr {$dy0 + $band}]] }
+        north { set box [list $low [expr {$dy1 - $band}] $high $dy1] }
+      }
+      odb::dbObstruction_create $block $layer {*}$box
+      incr keepout_boxes
+    }
+  }
+}
+puts "edge keep-out: $keepout_boxes obstructions of [format %.1f $keepout] um on met1 to met4"

@@ -8,6 +8,9 @@ from collections import defaultdict
 
 import pya
 
+# Ports that the chip's clock trees drive
+CLOCK_PORTS = ("clk", "cfg_clk")
+
 # LEF statements that carry nothing this check compares
 LEF_IGNORED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "CLASS", "FOREIGN", "SYMMETRY",
                "SITE", "PORT", "SHAPE", "PROPERTY", "NAMESCASESENSITIVE"}
@@ -167,6 +170,10 @@ def layer_map(path):
     return found
 
 
+def within(rect, outline):
+    return rect[0] >= outline[0] and rect[1] >= outline[1] and rect[2] <= outline[2] and rect[3] <= outline[3]
+
+
 def region(rects, dbu):
     result = pya.Region()
     for x1, y1, x2, y2 in rects:
@@ -227,15 +234,19 @@ def main():
 
     edges = defaultdict(list)
     beyond = []
+    short = []
     for name, pin in sorted(lef_pins.items()):
+        supply = pin["use"] in ("POWER", "GROUND")
         for layer, (x1, y1, x2, y2) in pin["shapes"]:
             edge = ("west" if x1 <= 0 else "east" if x2 >= size[0] else "south" if y1 <= 0
                     else "north" if y2 >= size[1] else "inside")
             group = re.sub(r"\[\d+\]$", "", name)
             edges[(edge, layer, group)].append((x1, y1, x2, y2))
-            reach = max(-x1, -y1, x2 - size[0], y2 - size[1])
+            reach = round(max(-x1, -y1, x2 - size[0], y2 - size[1]), 3)
             if reach > 0:
                 beyond.append(f"{name} ({layer}, {reach:.3f} um)")
+            elif reach < 0 and not supply:
+                short.append(f"{name} ({layer}, {-reach:.3f} um)")
     for (edge, layer, group), rects in sorted(edges.items()):
         if edge == "inside":
             centres = sorted((y1 + y2) / 2 for _, y1, _, y2 in rects)
@@ -251,6 +262,27 @@ def main():
         print(f"  {edge:6s} {layer:5s} {group:14s} {count:9s} {axis} {min(along):.2f} to {max(along):.2f} um")
     if beyond:
         print(f"  beyond the outline: {', '.join(beyond)}")
+        problems.append(f"{len(beyond)} pin shapes reach beyond the outline, first {', '.join(beyond[:3])}")
+    if short:
+        print(f"  short of the outline: {', '.join(short[:10])}")
+        problems.append(f"{len(short)} signal pin shapes stop short of the outline, first {', '.join(short[:3])}")
+    if not beyond and not short:
+        print("  every pin shape inside the outline, every signal pin with its outer edge on it")
+
+    # Clock ports
+    for name in CLOCK_PORTS:
+        use = lef_pins[name]["use"] if name in lef_pins else None
+        print(f"clock port {name}: USE {use}")
+        if use != "CLOCK":
+            problems.append(f"pin {name} is USE {use} in the LEF, not CLOCK")
+
+    # Obstructions inside the outline
+    outside = [(layer, rect) for layer, rects in sorted(obstructions.items()) for rect in rects
+               if not within(rect, outline)]
+    print(f"obstructions: {sum(len(rects) for rects in obstructions.values())} rectangles on {len(obstructions)} "
+          f"layers, {len(outside)} beyond the outline")
+    if outside:
+        problems.append(f"{len(outside)} obstructions reach beyond the outline, first {outside[0][0]} {outside[0][1]}")
 
     # Obstructions and GDS extent
     layout = pya.Layout()
@@ -259,6 +291,11 @@ def main():
     if top is None:
         fail(f"{args.gds} has no cell {macro}")
     dbu = layout.dbu
+    extent = top.dbbox()
+    extent_text = f"{extent.left:.3f} {extent.bottom:.3f} {extent.right:.3f} {extent.top:.3f} um"
+    print(f"GDS cell {macro}: extent {extent_text}, flattened, with texts")
+    if not top.bbox().inside(region([outline], dbu).bbox()):
+        problems.append(f"the GDS cell's extent {extent_text} leaves the outline")
     indexes = {}
     for name, pairs in layers.items():
         found = [layout.find_layer(layer, datatype) for layer, datatype in pairs]
@@ -287,22 +324,19 @@ def main():
             problems.append(f"{len(left_out)} {name} shapes of the GDS lie outside the LEF's obstructions and "
                             f"pins, first at {left_out[0].bbox().to_dtype(dbu)}")
 
-    known = {pair: name for name, pairs in layers.items() for pair in pairs}
+    allowed = region([outline], dbu)
     for info in layout.layer_infos():
-        index = layout.find_layer(info)
-        name = known.get((info.layer, info.datatype))
-        allowed = region([outline] + pin_rects.get(name, []), dbu)
-        left_out = shapes_outside(top, [index], allowed)
+        left_out = shapes_outside(top, [layout.find_layer(info)], allowed)
         if left_out:
-            problems.append(f"{len(left_out)} shapes on {info} lie outside the outline and the pins, first at "
+            problems.append(f"{len(left_out)} shapes on {info} lie outside the outline, first at "
                             f"{left_out[0].bbox().to_dtype(dbu)}")
 
     for problem in problems:
         print(f"  {problem}")
     if problems:
-        fail(f"{len(problems)} difference{'s' if len(problems) > 1 else ''} between the abstract and the layout")
+        fail(f"{len(problems)} fault{'s' if len(problems) > 1 else ''} in the abstract or the layout")
     print(f"ABSTRACT PASS: outline, {len(lef_pins)} pins and the obstructions of {len(obstructions)} layers "
-          f"agree with the DEF and GDS")
+          f"agree with the DEF and GDS and lie inside the outline, {' and '.join(CLOCK_PORTS)} USE CLOCK")
 
 
 if __name__ == "__main__":

@@ -222,6 +222,202 @@ foreach name {clk cfg_clk} {
 verdict clock_pins $inside [format "%s, %s to %s gap %.1f to %.1f um, %.1f um from the core's centre (at most %.1f)" \
   [join $placed ", "] $west $east [um $gap_x0] [um $gap_x1] [um $off_centre] [um [expr {0.05 * [$core dx]}]]]
 
+# Pins on the outline
+# Signal pins lie inside the die with their outer edge on the outline. Supply straps only need
+# to lie inside. Each signal pin opens an approach for its own net's wires: the pin's box grown
+# by 1 um either way along its edge, from the outline to 1 um inside it or to the pin's inner
+# end if that is deeper. A pin that crosses the outline still gets its approach, so that its
+# wires are not reported twice.
+set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x0 die_y0 die_x1 die_y1
+set approaches [dict create]
+set stray_pins {}
+set pin_shapes 0
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      incr pin_shapes
+      set reach [expr {max($die_x0 - $x0, $die_y0 - $y0, $x1 - $die_x1, $y1 - $die_y1)}]
+      if {$reach > 0} {
+        lappend stray_pins [format "%s %.3f um beyond the outline" [$bterm getName] [um $reach]]
+      } elseif {!$supply && $reach < 0} {
+        lappend stray_pins [format "%s %.3f um inside the outline" [$bterm getName] [um [expr {-$reach}]]]
+      }
+      if {$supply || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      if {$x0 <= $die_x0} {
+        set approach [list $die_x0 [expr {$y0 - $margin}] [expr {max($x1, $die_x0 + $margin)}] [expr {$y1 + $margin}]]
+      } elseif {$x1 >= $die_x1} {
+        set approach [list [expr {min($x0, $die_x1 - $margin)}] [expr {$y0 - $margin}] $die_x1 [expr {$y1 + $margin}]]
+      } elseif {$y0 <= $die_y0} {
+        set approach [list [expr {$x0 - $margin}] $die_y0 [expr {$x1 + $margin}] [expr {max($y1, $die_y0 + $margin)}]]
+      } elseif {$y1 >= $die_y1} {
+        set approach [list [expr {$x0 - $margin}] [expr {min($y0, $die_y1 - $margin)}] [expr {$x1 + $margin}] $die_y1]
+      } else {
+        continue
+      }
+      dict lappend approaches [[$bterm getNet] getName] $approach
+    }
+  }
+}
+verdict pin_boundary [expr {![llength $stray_pins]}] [expr {[llength $stray_pins] ? \
+  "[llength $stray_pins] pin shapes off the outline: [join [lrange $stray_pins 0 4] {, }]" : \
+  "$pin_shapes pin shapes inside the die, every signal pin on the outline"}]
+
+# Signal wires near the outline
+# The Tcl binding has no wire shape iterator, so the shapes are rebuilt from the wire decoder.
+# The decoder cannot hand a patch rectangle to Tcl, so patches are read from the wire's raw
+# operands (opcode 14 with three operands of opcode 11 after it).
+set decoder [odb::dbWireDecoder]
+proc wire_shapes {wire} {
+  global decoder
+  $decoder begin $wire
+  set shapes {}
+  set patches {}
+  set patch_count 0
+  set point {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 - 1 - 2 - 3 {
+        # Path start
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set rule NULL
+        set point {}
+      }
+      4 - 5 {
+        # Segment from the last point
+        set next [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}]
+        if {[llength $next] == 2} {
+          lappend next [expr {$width / 2}]
+        }
+        if {[llength $point] && [lrange $point 0 1] ne [lrange $next 0 1]} {
+          lassign $point ax ay aext
+          lassign $next bx by bext
+          if {$ax > $bx || $ay > $by} {
+            lassign [list $bx $by $bext $ax $ay $aext] ax ay aext bx by bext
+          }
+          set half [expr {$width / 2}]
+          if {$ay == $by} {
+            lappend shapes [list [$layer getName] [expr {$ax - $aext}] [expr {$ay - $half}] [expr {$bx + $bext}] [expr {$by + $half}]]
+          } else {
+            lappend shapes [list [$layer getName] [expr {$ax - $half}] [expr {$ay - $aext}] [expr {$bx + $half}] [expr {$by + $bext}]]
+          }
+        }
+        set point $next
+      }
+      6 - 7 {
+        # Via at the last point
+        set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        set box [$via getBBox]
+        lassign $point x y
+        lappend shapes [list [$via getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        if {$rule ne "NULL"} {
+          set layer_rule [[$rule getNonDefaultRule] getLayerRule $layer]
+          if {$layer_rule ne "NULL"} {
+            set width [$layer_rule getWidth]
+          }
+        }
+        set point [list $x $y [expr {$width / 2}]]
+      }
+      8 {
+        # Patch at the last point
+        if {!$patch_count} {
+          for {set index 0} {$index < [$wire length]} {incr index} {
+            if {([$wire getOpcode $index] & 0x1f) == 14} {
+              lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+            }
+          }
+        }
+        if {$patch_count >= [llength $patches]} {
+          error "net [[$wire getNet] getName]: patch [expr {$patch_count + 1}] is not in the wire's operands"
+        }
+        lassign [lindex $patches $patch_count] dx0 dy0 dx1 dy1
+        incr patch_count
+        lassign $point x y
+        lappend shapes [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      }
+      11 {
+        # Non-default width
+        set rule [$decoder getRule]
+        set width [$rule getWidth]
+      }
+    }
+  }
+  return $shapes
+}
+
+set wired_nets 0
+set near 0
+set exempt 0
+set offenders {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr wired_nets
+  set name [$net getName]
+  set own [expr {[dict exists $approaches $name] ? [dict get $approaches $name] : {}}]
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape layer x0 y0 x1 y1
+    set distance [expr {min($x0 - $die_x0, $y0 - $die_y0, $die_x1 - $x1, $die_y1 - $y1)}]
+    if {$distance >= $margin} {
+      continue
+    }
+    incr near
+    # Each part of the shape within the margin must lie inside one approach of its own net.
+    set pieces {}
+    if {$x0 < $die_x0 + $margin} { lappend pieces [list $x0 $y0 [expr {min($x1, $die_x0 + $margin)}] $y1] }
+    if {$x1 > $die_x1 - $margin} { lappend pieces [list [expr {max($x0, $die_x1 - $margin)}] $y0 $x1 $y1] }
+    if {$y0 < $die_y0 + $margin} { lappend pieces [list $x0 $y0 $x1 [expr {min($y1, $die_y0 + $margin)}]] }
+    if {$y1 > $die_y1 - $margin} { lappend pieces [list $x0 [expr {max($y0, $die_y1 - $margin)}] $x1 $y1] }
+    set covered 1
+    foreach piece $pieces {
+      lassign $piece px0 py0 px1 py1
+      set inside 0
+      foreach approach $own {
+        lassign $approach ax0 ay0 ax1 ay1
+        if {$px0 >= $ax0 && $py0 >= $ay0 && $px1 <= $ax1 && $py1 <= $ay1} {
+          set inside 1
+          break
+        }
+      }
+      set covered [expr {$covered && $inside}]
+    }
+    if {$covered} {
+      incr exempt
+    } else {
+      lappend offenders [list $distance $name $layer $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc count_of {count noun} {
+  return "$count $noun[expr {$count == 1 ? "" : "s"}]"
+}
+if {!$wired_nets} {
+  puts [format "%-4s %-22s %s" -- edge_wires "no routed signal wires in this database, so only the pins are checked"]
+} else {
+  set worst {}
+  foreach offender [lrange [lsort -integer -index 0 $offenders] 0 4] {
+    lassign $offender distance name layer x0 y0 x1 y1
+    lappend worst [format "%s %s (%.3f %.3f %.3f %.3f) %.3f um" $name $layer [um $x0] [um $y0] [um $x1] [um $y1] [um $distance]]
+  }
+  set nets [llength [lsort -unique [lmap offender $offenders {lindex $offender 1}]]]
+  set detail [format "%s routed, %s within %.1f um of the outline, %d of them in their pin's approach" \
+    [count_of $wired_nets "signal net"] [count_of $near shape] [um $margin] $exempt]
+  if {[llength $offenders]} {
+    append detail ", [count_of [llength $offenders] shape] of [count_of $nets net] outside it, closest: [join $worst {; }]"
+  }
+  verdict edge_wires [expr {![llength $offenders]}] $detail
+}
+
 # Scan chains, traced from scan_in to scan_out
 # Buffers that repair put on a scan net are followed through.
 proc reach {net} {
