@@ -8,6 +8,14 @@ create_clock -name clk -period 13.333 [get_ports clk]
 create_clock -name cfg_clk -period 26.666 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The chip divides cfg_clk from the core source through a flip-flop and a tree of its own, so
+# at the block's pins cfg_clk may arrive up to 0.25 ns before or after clk, at every corner. Paths
+# between the two clocks carry that skew on top of each clock's own uncertainty (0.4 ns setup,
+# 50 ps hold), in both directions.
+set_clock_uncertainty -setup 0.65 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 0.30 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 0.65 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.30 -from [get_clocks cfg_clk] -to [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

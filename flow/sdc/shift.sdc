@@ -6,6 +6,14 @@ create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The tester's clock reaches the two ports through the chip's two clock trees, so at the block's
+# pins cfg_clk may arrive up to 0.25 ns before or after clk, at every corner, as in use. Paths
+# between the two clocks carry that skew on top of each clock's own uncertainty (0.4 ns setup,
+# 50 ps hold), in both directions.
+set_clock_uncertainty -setup 0.65 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 0.30 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 0.65 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.30 -from [get_clocks cfg_clk] -to [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
