@@ -91,9 +91,8 @@ foreach net [$block getNets] {
   lassign [$driver getLocation] driver_x driver_y
   lassign [[$load getInst] getLocation] x y
   incr repeaters
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
-    -buffer_name clkrepeat_$repeaters -net_name clkrepeat_$repeaters \
-    -location [list [expr {($x + $driver_x) / 2.0 / $micron}] [expr {($y + $driver_y) / 2.0 / $micron}]]
+  insert_clock_buffer sky130_fd_sc_hd__clkbuf_16 clkrepeat \
+    [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] -load_pins $pin
 }
 puts "clock repeaters: $repeaters"
 

@@ -1,12 +1,14 @@
 # Clock trees, branch balancing and timing repair
 set start [clock seconds]
 source flow/setup.tcl
+source flow/route_procs.tcl
 read_db $build/3_place.odb
 read_constraints flow/sdc/func.sdc
 restrict_cells
 set_routing
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # Clock gates
 # Every gate drives the root buffer of its own subtree. The wrapper's drive-1 root gate gave
@@ -17,6 +19,173 @@ foreach inst [$block getInsts] {
     $inst swapMaster $strong_gate
   }
 }
+
+# Gate copies by region
+# A gate whose registers lie in two regions, such as the survivor capture gate with registers
+# beside both survivor rows, drove one tree over both, and every other branch was padded up to
+# its late end. Such a gate is copied for each region, on the same enable and test enable.
+# The root gate keeps only the other gates and hands its own registers to copies by region
+# of at most 600 um, so that its net is the top of one tree. It stays where the placer put it,
+# beside the end of its enable logic, whose inputs come from both ends of the core. Moved to
+# the centre of its gates, it lost 1 ns of that path to wire.
+proc is_clock_gate {inst} {
+  string match "*dlclkp*" [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  expr {[$master isSequential] && ![$master isBlock] && ![is_clock_gate $inst]}
+}
+
+proc centre {members} {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1] / double([llength $members])}]
+    set y [expr {$y + [lindex $member 2] / double([llength $members])}]
+  }
+  list $x $y
+}
+
+# Splits at the widest gap between registers when it exceeds the gap, then halves any group
+# wider than the span, both in microns.
+proc regions {members gap span} {
+  global micron
+  if {[llength $members] < 2} {
+    return [list $members]
+  }
+  set best_gap 0
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $members]
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$step > $best_gap} {
+        set best_gap $step
+        set cut [list $axis $index]
+      }
+    }
+  }
+  if {$best_gap > $gap * $micron} {
+    lassign $cut axis index
+    set sorted [lsort -integer -index $axis $members]
+    return [concat [regions [lrange $sorted 0 [expr {$index - 1}]] $gap $span] \
+      [regions [lrange $sorted $index end] $gap $span]]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height > $span * $micron} {
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [regions [lrange $sorted 0 [expr {$half - 1}]] $gap $span] \
+      [regions [lrange $sorted $half end] $gap $span]]
+  }
+  return [list $members]
+}
+
+# A point in a macro or its halo moves to the nearest edge of the halo.
+proc clear_of_macros {x y} {
+  global block micron
+  set halo [expr {12 * $micron}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  list $x $y
+}
+
+set gate_copies 0
+set moved_gates 0
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend clock_gates $inst
+  }
+}
+# Gates that drive other gates go last, once those stand at their registers.
+set upper {}
+foreach gate $clock_gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [is_clock_gate [$iterm getInst]]} {
+      lappend upper $gate
+      break
+    }
+  }
+}
+foreach gate [concat [lmap gate $clock_gates {expr {$gate in $upper ? [continue] : $gate}}] $upper] {
+  set output [[$gate findITerm GCLK] getNet]
+  set flops {}
+  set gates {}
+  set macros 0
+  foreach iterm [$output getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[is_flop $inst]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $iterm $x $y]
+    } elseif {[is_clock_gate $inst]} {
+      lassign [$inst getLocation] x y
+      lappend gates [list $iterm $x $y]
+    } else {
+      incr macros
+    }
+  }
+  if {$macros || ![llength $flops]} {
+    continue
+  }
+  set groups [regions $flops 150 [expr {[llength $gates] ? 600 : 1e6}]]
+  set keep [expr {[llength $gates] ? {} : [lindex $groups 0]}]
+  set copies [expr {[llength $gates] ? $groups : [lrange $groups 1 end]}]
+  foreach group $copies {
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region$gate_copies]
+    set net [odb::dbNet_create $block [$gate getName]_region${gate_copies}_clk]
+    $net setSigType CLOCK
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [clear_of_macros {*}[centre $group]] x y
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+  }
+  if {[llength $gates]} {
+    continue
+  }
+  lassign [clear_of_macros {*}[centre $keep]] x y
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  incr moved_gates
+}
+puts "clock gates: $moved_gates placed at their registers, $gate_copies copies by region"
+global_connect
 detailed_placement
 
 # Trees
@@ -33,17 +202,15 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 # over a long wire, with up to 0.68 ns of slew at the slow corner. A buffer at the pin keeps
 # that edge sharp.
 set macro_buffers 0
-set micron [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach name {clk0 clk1} {
     set box [[$inst findITerm $name] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins [$inst getName]/$name] \
-      -buffer_name clkmacro_$macro_buffers -net_name clkmacro_$macro_buffers -location [list $x $y]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    insert_clock_buffer sky130_fd_sc_hd__clkbuf_8 clkmacro [list $x $y] -load_pins [get_pins [$inst getName]/$name]
     incr macro_buffers
   }
 }
@@ -72,14 +239,49 @@ foreach name {clk cfg_clk} {
   set count [expr {int(ceil($length / 400.0)) - 1}]
   for {set index $count} {$index >= 1} {incr index -1} {
     set fraction [expr {$index / double($count + 1)}]
-    set x [expr {($port_x + $fraction * ($load_x - $port_x)) / $micron}]
-    set y [expr {($port_y + $fraction * ($load_y - $port_y)) / $micron}]
+    set x [expr {$port_x + $fraction * ($load_x - $port_x)}]
+    set y [expr {$port_y + $fraction * ($load_y - $port_y)}]
     incr port_repeaters
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[$bterm getNet] getName]] \
-      -buffer_name clkport_$port_repeaters -net_name clkport_$port_repeaters -location [list $x $y]
+    insert_clock_buffer sky130_fd_sc_hd__clkbuf_16 clkport [list $x $y] -net [get_nets [[$bterm getNet] getName]]
   }
   puts [format "%s port: %.0f um to its loads, %d repeaters" $name $length $count]
 }
+
+# Root gate from the pin
+# The builder hangs the root gate on a leaf of the clk port's own tree, which it centres on the
+# always-on registers, so the clock ran about 2.3 mm of wire to a gate 900 um from the pin. The
+# gate is fed from the pin instead, through repeaters at most 300 um apart.
+set root [$block findInst u_root_gate.u_icg]
+set root_clock [$root findITerm CLK]
+set leaf [$root_clock getNet]
+$root_clock disconnect
+set leaf_loads [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+if {![llength $leaf_loads]} {
+  remove_clock_buffer [[net_driver $leaf] getInst]
+}
+set port_net [[$block findBTerm clk] getNet]
+set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+set port_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+lassign [$root getLocation] root_x root_y
+set length [expr {(abs($root_x - $port_x) + abs($root_y - $port_y)) / $micron}]
+set count [expr {max(1, int(ceil($length / 300.0)) - 1)}]
+set net $port_net
+set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+for {set index 1} {$index <= $count} {incr index} {
+  set fraction [expr {$index / double($count + 1)}]
+  set repeater [odb::dbInst_create $block $clock_master clkroot_$index]
+  $repeater setLocation [expr {round($port_x + $fraction * ($root_x - $port_x))}] \
+    [expr {round($port_y + $fraction * ($root_y - $port_y))}]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $net
+  set net [odb::dbNet_create $block clkroot_${index}_net]
+  $net setSigType CLOCK
+  [$repeater findITerm X] connect $net
+}
+$root_clock connect $net
+puts [format "root gate: %.0f um from the clk pin, %d repeaters" $length $count]
+global_connect
 
 # Sink groups
 # Bisects a set of sinks along its longer side until each group fits in a box of the given
@@ -117,9 +319,7 @@ proc buffer_groups {pins limit prefix} {
       set y [expr {$y + [lindex $member 2] / double([llength $group])}]
     }
     incr ::group_buffers
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap member $group {lindex $member 0}] \
-      -buffer_name ${prefix}_$::group_buffers -net_name ${prefix}_$::group_buffers \
-      -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
+    insert_clock_buffer sky130_fd_sc_hd__clkbuf_8 $prefix [list $x $y] -load_pins [lmap member $group {lindex $member 0}]
   }
 }
 
@@ -248,9 +448,9 @@ foreach root [dict keys $long_trees] {
         set y [expr {$y + [lindex $member 2] / double([llength $group])}]
       }
       incr relay_buffers
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [lmap member $group {lindex $member 0}] \
-        -buffer_name clkrelay_$relay_buffers -net_name clkrelay_$relay_buffers \
-        -location [list [expr {($x + $driver_x) / 2.0 / $micron}] [expr {($y + $driver_y) / 2.0 / $micron}]]
+      insert_clock_buffer sky130_fd_sc_hd__clkbuf_16 clkrelay \
+        [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
+        -load_pins [lmap member $group {lindex $member 0}]
     }
   }
 }
@@ -263,57 +463,8 @@ estimate_parasitics -placement
 # The port gates stand beside their macros, so a few upper nets of the core tree reach gates over
 # 1 mm apart, with up to 0.3 ns of slew at the typical corner and over the 0.5 ns limit at the
 # slow one. A net whose sinks see more than 0.35 ns at the slow corner gets a buffer for each
-# distant group of clock gates on either side of its driver, at the group's centre, or halfway
-# to a lone gate. Each gate heads branches that are balanced afterwards, so the added level
+# distant group of clock gates on either side of its driver. Each gate heads branches that are balanced afterwards, so the added level
 # costs no skew, while a buffer inside one branch would.
-proc is_clock_gate {inst} {
-  string match "*dlclkp*" [[$inst getMaster] getName]
-}
-
-proc split_clock_net {net} {
-  global micron
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[is_clock_gate [$iterm getInst]]} {
-      lappend sinks $iterm
-    }
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set groups {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    set side [expr {abs($y - $driver_y) >= abs($x - $driver_x) ?
-      ($y > $driver_y ? "north" : "south") : ($x > $driver_x ? "east" : "west")}]
-    dict lappend groups $side [list $iterm $x $y]
-  }
-  dict for {side members} $groups {
-    set x 0.0
-    set y 0.0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 1] / double([llength $members])}]
-      set y [expr {$y + [lindex $member 2] / double([llength $members])}]
-    }
-    if {abs($x - $driver_x) + abs($y - $driver_y) < 300 * $micron} {
-      continue
-    }
-    if {[llength $members] == 1} {
-      set x [expr {($x + $driver_x) / 2.0}]
-      set y [expr {($y + $driver_y) / 2.0}]
-    }
-    set pins [lmap member $members {
-      set iterm [lindex $member 0]
-      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
-    incr ::reach_buffers
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
-      -buffer_name clkreach_$::reach_buffers -net_name clkreach_$::reach_buffers \
-      -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
-  }
-}
-
 set reach_buffers 0
 set slow_nets {}
 foreach net [$block getNets] {
@@ -337,7 +488,8 @@ foreach net [$block getNets] {
   }
 }
 foreach net $slow_nets {
-  split_clock_net $net
+  set gates [lmap iterm [$net getITerms] {expr {[is_clock_gate [$iterm getInst]] ? $iterm : [continue]}}]
+  incr reach_buffers [split_clock_net $net $gates sky130_fd_sc_hd__clkbuf_16 clkreach]
 }
 puts "long clock nets: [llength $slow_nets], $reach_buffers buffers added"
 detailed_placement
@@ -348,15 +500,6 @@ estimate_parasitics -placement
 # hang from one tap. The tap is the highest net that leads to them alone, where delay can be
 # added without moving any other sink. The root gate's registers share the upper levels of
 # the core tree with the other gates, so they form several branches.
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 # Nets from a sink up to its gate or port, and the name of that gate or port
 proc clock_path {iterm} {
@@ -477,10 +620,8 @@ proc add_delay {net cell} {
     set y [expr {$y + $load_y / double([llength $loads])}]
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
-  set micron [$block getDbUnitsPerMicron]
   incr ::delay_count
-  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkdelay_$::delay_count \
-    -net_name clkdelay_$::delay_count -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
+  insert_clock_buffer $cell clkdelay [list $x $y] -load_pins $pins
 }
 
 # Clock port above a net, through buffers and gates
@@ -514,8 +655,95 @@ dict for {root names} $shared {
 }
 if {$split} {
   estimate_parasitics -placement
-  lassign [find_branches] branches shared
 }
+
+# Clock slew
+# Every clock net is held to 0.35 ns at the slow corner on placement estimates, which keeps the
+# routed nets inside the 0.5 ns limit. The repairs after routing mend data nets alone, and in
+# a trial tree one long branch net reached 0.59 ns once routed. A driver below clkbuf_16 is
+# raised to it first, and a net that is still slow is split: a leaf into groups of its
+# registers, an upper net by the side of its driver that its sinks lie on.
+proc slow_clock_nets {limit} {
+  global block
+  estimate_parasitics -placement
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq ""} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $worst} {
+        set worst [get_property $pin slew_max]
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    if {$worst > $limit} {
+      lappend nets [list $net $worst $worst_pin]
+    }
+  }
+  return $nets
+}
+
+set strong_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set slew_fixes 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set slow [slow_clock_nets 0.35]
+  puts "clock slew pass $pass: [llength $slow] nets over 0.35 ns at the slow corner"
+  if {![llength $slow]} {
+    break
+  }
+  foreach entry $slow {
+    lassign $entry net worst pin
+    set driver [[net_driver $net] getInst]
+    set master [[$driver getMaster] getName]
+    puts [format "  %s %.3f ns at %s, driven by %s (%s)" [$net getName] $worst $pin [$driver getName] $master]
+    if {[regexp {clkbuf_(1|2|4|8)$} $master]} {
+      $driver swapMaster $strong_buffer
+      incr slew_fixes
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set leaf 1
+    foreach iterm $sinks {
+      if {![is_flop [$iterm getInst]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      buffer_groups [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        150 clkslew
+      incr slew_fixes
+      continue
+    }
+    # Each group of slow sinks gets a buffer halfway from the driver.
+    lassign [$driver getLocation] driver_x driver_y
+    set members {}
+    foreach iterm $sinks {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > 0.35} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend members [list $pin $x $y]
+      }
+    }
+    foreach group [sink_groups $members 150] {
+      lassign [centre $group] x y
+      insert_clock_buffer sky130_fd_sc_hd__clkbuf_16 clkslew \
+        [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
+        -load_pins [lmap member $group {lindex $member 0}]
+      incr slew_fixes
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock slew: $slew_fixes drivers raised or nets split"
+lassign [find_branches] branches shared
 set ports {}
 foreach tap [dict keys $branches] {
   dict lappend ports [clock_port [$block findNet $tap]] $tap
@@ -553,6 +781,12 @@ for {set round 1} {$round <= 12} {incr round} {
     incr added
   }
 
+  if {$round == 1} {
+    puts "latest branches before balancing:"
+    foreach {tap arrival} [lrange [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0 15] {
+      puts [format "  %-50s %3d registers %.3f ns" $tap [llength [dict get $branches $tap]] $arrival]
+    }
+  }
   puts [format "balancing round %d: latest branch %.3f ns, earliest %.3f ns, %d chains extended" \
     $round $target [tcl::mathfunc::min {*}[dict values $arrivals]] $added]
   if {$added == 0} {
@@ -614,18 +848,6 @@ proc chain_cells {net} {
   return $cells
 }
 
-proc remove_clock_buffer {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
 
 estimate_parasitics -placement
 set cell_delays {clkdlybuf4s50_1 0.90 clkdlybuf4s25_1 0.55 clkdlybuf4s15_1 0.40 clkbuf_2 0.24 clkbuf_1 0.16}

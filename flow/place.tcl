@@ -7,12 +7,25 @@ set_routing
 
 source flow/scan_swap.tcl
 
+# Root clock gate
+# The clock tree stage feeds the root gate straight from the clk pin and builds the core tree
+# below it, from the centre of the gates that it drives. The gate is held there, above the
+# pin, through global placement, so that its enable logic, whose inputs come from both ends of
+# the core, is placed around it and not around the spot where the placer would leave the gate.
+set block [ord::get_db_block]
+set root [$block findInst u_root_gate.u_icg]
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+$root setPlacementStatus FIRM
+
 # Global placement
 # The cells fill about a tenth of the core outside the macros, so a moderate target density
 # keeps the pipeline stages together without crowding the channels between macros.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 write_db $build/3_1_global_place.odb
+$root setPlacementStatus PLACED
 
 source flow/scan_stitch.tcl
 source flow/scan_enable.tcl

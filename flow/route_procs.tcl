@@ -1,4 +1,4 @@
-# Procedures of the post-route stages
+# Procedures of the clock-tree and post-route stages
 source flow/parasitics.tcl
 
 # A routed stage's database, constraints and parasitics
@@ -87,6 +87,63 @@ proc remove_clock_buffer {buffer} {
   }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
+}
+
+# Clock buffers are named by their step, and each net is named apart from its buffer, since
+# SPEF readers cannot tell a net from an instance of the same name.
+proc insert_clock_buffer {cell prefix location args} {
+  global micron
+  set count [incr ::clock_buffer_count($prefix)]
+  lassign $location x y
+  insert_buffer -buffer_cell $cell {*}$args -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+# Long clock nets
+# The given sinks of a net are grouped by the side of the driver they lie on. A group more than
+# 300 um away gets a buffer of its own at its centre, or halfway to a lone sink.
+proc split_clock_net {net sinks cell prefix} {
+  global micron
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $sinks]} {
+    return 0
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set groups {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set side [expr {abs($y - $driver_y) >= abs($x - $driver_x) ?
+      ($y > $driver_y ? "north" : "south") : ($x > $driver_x ? "east" : "west")}]
+    dict lappend groups $side [list $iterm $x $y]
+  }
+  set added 0
+  dict for {side members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1] / double([llength $members])}]
+      set y [expr {$y + [lindex $member 2] / double([llength $members])}]
+    }
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 300 * $micron} {
+      continue
+    }
+    if {[llength $members] == 1} {
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+    set pins [lmap member $members {
+      set iterm [lindex $member 0]
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    insert_clock_buffer $cell $prefix [list $x $y] -load_pins $pins
+    incr added
+  }
+  return $added
 }
 
 # Delay cells of the balancing chains on a register's clock path, nearest first. The walk ends

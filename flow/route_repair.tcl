@@ -28,9 +28,10 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # The clock tree stage keeps leaves short, so this catches what routing made long: a leaf
 # into flip-flops that reaches 600 um from its driver, or a port gate whose lone SRAM clock
 # buffer stands 400 um or more away (up to 590 um, 0.6 ns of slew at the slow corner on
-# placement estimates). Each distant group of sinks on either side of the driver gets a
-# buffer of its own, at its centre, or halfway to a lone sink.
-proc split_clock_net {net} {
+# placement estimates). Upper levels of the trees are long by design and balanced as they
+# are, so only leaves are split. Antenna diodes and the tree's dummy loads go with the group
+# they stand beside.
+proc long_leaf_sinks {net} {
   global micron
   set driver ""
   set sinks {}
@@ -42,11 +43,8 @@ proc split_clock_net {net} {
     }
   }
   if {$driver eq "" || ![llength $sinks]} {
-    return
+    return {}
   }
-  # Upper levels of the trees are long by design and balanced as they are, so only leaves are
-  # split: nets into flip-flops alone, or into one SRAM clock buffer.
-  # Antenna diodes and the tree's dummy loads go with the group they stand beside.
   foreach iterm $sinks {
     set inst [$iterm getInst]
     set master [$inst getMaster]
@@ -54,7 +52,7 @@ proc split_clock_net {net} {
     set flop [expr {[$master isSequential] && ![string match "*dlclkp*" [$master getName]]}]
     set passive [expr {[$master getType] eq "CORE_ANTENNACELL" || [string match "clkload*" [$inst getName]]}]
     if {!$lone_macro_buffer && !$flop && !$passive} {
-      return
+      return {}
     }
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -64,38 +62,9 @@ proc split_clock_net {net} {
     set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
   }
   if {$far < ($lone_macro_buffer ? 400 : 600) * $micron} {
-    return
+    return {}
   }
-  set groups {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    set side [expr {abs($y - $driver_y) >= abs($x - $driver_x) ?
-      ($y > $driver_y ? "north" : "south") : ($x > $driver_x ? "east" : "west")}]
-    dict lappend groups $side [list $iterm $x $y]
-  }
-  dict for {side members} $groups {
-    set x 0.0
-    set y 0.0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 1] / double([llength $members])}]
-      set y [expr {$y + [lindex $member 2] / double([llength $members])}]
-    }
-    if {abs($x - $driver_x) + abs($y - $driver_y) < 300 * $micron} {
-      continue
-    }
-    if {[llength $members] == 1} {
-      set x [expr {($x + $driver_x) / 2.0}]
-      set y [expr {($y + $driver_y) / 2.0}]
-    }
-    set pins [lmap member $members {
-      set iterm [lindex $member 0]
-      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
-    incr ::clock_split
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
-      -buffer_name clksplit_$::clock_split -net_name clksplit_$::clock_split \
-      -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
-  }
+  return $sinks
 }
 
 set clock_split 0
@@ -106,7 +75,7 @@ foreach net [$block getNets] {
   }
 }
 foreach net $clock_nets {
-  split_clock_net $net
+  incr clock_split [split_clock_net $net [long_leaf_sinks $net] sky130_fd_sc_hd__clkbuf_8 clksplit]
 }
 puts "long clock nets: $clock_split buffers added"
 
