@@ -328,10 +328,12 @@ ci-flow:
 # and the hand-off set, which takes the power check's report. Each is run whatever the others
 # gave, and any failure fails the target.
 OWN_CHECKS := check-final listing-final gated-share-final clock-skew-final scan-shift reset-x power
+# The loop calls make through a variable of its own, so that make -n prints it and runs nothing.
+EACH_CHECK = $(MAKE) --no-print-directory
 signoff: $(BUILD)/final.gds $(FINAL_SPEFS) $(SRAM_LEF_COPIES)
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || failed="signoff"; \
-	for check in $(OWN_CHECKS) handoff; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(OWN_CHECKS) handoff; do $(EACH_CHECK) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi
 
 # The release bars: the whole sign-off run again with every goal a bar and nothing allowed to

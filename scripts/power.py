@@ -514,6 +514,18 @@ def main():
               f"{row['total']:>10.4f}")
     print(f"idle / full load {ratio:.2f}% (the specification's limit {IDLE_LIMIT_PCT:.0f}%)")
 
+    # Clock network
+    # The timer's clock group holds the tree's buffers, delay cells and clock gates, with the
+    # switching of every clock net, register clock pins included. The registers' own internal
+    # clock power stays in the sequential group.
+    clock = {}
+    for window in ("full", "idle"):
+        try:
+            clock[window] = results[window]["groups"]["Clock"]["total"] * 1e3
+        except (KeyError, TypeError):
+            fail(f"the {window} power report has no clock group")
+    print(f"clock network (mW): full load {clock['full']:.4f}, idle {clock['idle']:.4f}")
+
     # SRAM macros
     try:
         macros = {window: {entry["name"]: entry["total"] * 1e3 for entry in results[window]["macros"]}
