@@ -51,6 +51,7 @@ $(WORK)/stamp/gds.sha: scripts/gds.py
 $(WORK)/stamp/views.sha: flow/views.tcl flow/sdc/func.sdc
 $(WORK)/stamp/paths.sha: flow/paths.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
 $(WORK)/stamp/abstract.sha: flow/abstract.tcl
+$(WORK)/stamp/handoff_sdc.sha: scripts/handoff_sdc.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
 
 # Restricted cell list
 celllist: $(WORK)/lib/dont_use.txt
@@ -175,7 +176,7 @@ EXTRACTIONS := max nom min
 FINAL_SPEFS := $(foreach rc,$(EXTRACTIONS),$(BUILD)/final.$(rc).spef)
 HANDOFF_FILES := $(foreach suffix,gds lef v pg.v $(foreach rc,$(EXTRACTIONS),$(rc).spef),$(HANDOFF)/$(DESIGN).$(suffix)) \
   $(foreach name,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(name).lib) \
-  $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+  $(foreach mode,$(MODES),$(foreach name,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(name).sdc)) \
   $(foreach mode,$(MODES),$(foreach name,$(VIEW_CORNERS),$(HANDOFF)/timing/$(mode)_$(name).rpt)) \
   $(HANDOFF)/$(DESIGN)_power.txt $(HANDOFF)/$(DESIGN)_cells.txt
 
@@ -196,9 +197,12 @@ $(HANDOFF)/$(DESIGN).%.spef: $(BUILD)/final.%.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: flow/sdc/%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# Constraints of each mode at each corner, the port delays counted from the clock ports with the
+# layout's mean clock arrival written in as a number, so that they read without the sign-off command
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(FINAL_SPEFS) $(WORK)/stamp/handoff_sdc.sha
+	@mkdir -p $(HANDOFF) $(WORK)/logs
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD) -log $(WORK)/logs/7_sdc_$*.log scripts/handoff_sdc.tcl
 
 # Abstract and netlists, checked against the DEF and GDS
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(BUILD)/final.odb $(WORK)/stamp/abstract.sha

@@ -347,16 +347,94 @@ with the layer map of the platform's KLayout technology. The report is
   die area;
 - a pin is in one file and not the other, or differs in direction, use,
   layer or any rectangle;
+- a pin rectangle of the LEF reaches beyond the outline, or a signal pin's
+  rectangle stops short of it (the supply straps on met5 lie inside the
+  outline and need not reach it);
+- ``clk`` or ``cfg_clk`` is not ``USE CLOCK``;
+- an obstruction rectangle of the LEF reaches beyond the outline;
 - a GDS shape on a routing layer (those with tracks in the DEF) or on an
   obstructed layer lies outside that layer's obstructions and pins;
-- a GDS shape on any layer lies outside the outline and the pins;
+- the extent of the GDS top cell, flattened and with its texts, or any shape
+  on any layer leaves the outline;
 - a line of the LEF or of the DEF's pin section cannot be read, or a pin has
   an orientation other than N.
 
-It also lists the pins by edge and group, the met5 straps, and every pin
-that reaches beyond the outline, which the integration notes quote. On run
-9's abstract it passes, with ``clk`` and ``cfg_clk`` reaching 1.0 um below
-the south edge in both files.
+The chip places eight copies of the block, and nothing of a copy may stand
+outside its outline, pins included. The report also lists the pins by edge
+and group, the met5 straps, and any pin that reaches beyond the outline or
+stops short of it, and the integration notes quote it.
+
+Run 15's abstract, DEF and GDS fail the check. Its ``clk`` and ``cfg_clk``
+pins reach 1.0 um below the south edge in all three files and are
+``USE SIGNAL``, and every obstruction starts at y = -1.0 um. A copy of the
+three files with both clock pins raised by 1 um (with their pin shapes and
+labels in the GDS), ``USE CLOCK`` and the obstructions starting at y = 0
+passes. A run takes about 2.5 seconds.
+
+Floorplan and boundary check
+----------------------------
+
+``scripts/check_floorplan.tcl`` holds a database to the floorplan and scan
+targets. ``make check-floorplan`` runs it on the placed database in CI and
+``make check-final`` on the final one. It prints one line for each of
+utilization, the outline's ratio, the macros, their keep-outs, spacing,
+orientations and pin faces, the pin sides, the clock pins under the gap of
+the bottom survivor row, the block's boundary, the scan chains and the
+routing layers, and it fails when any line fails.
+
+Two lines cover the boundary, so that the chip can abut copies of the block
+without a halo. ``pin_boundary`` fails when a pin shape reaches beyond the
+die, or when a signal pin does not reach the outline with its outer edge.
+The supply straps on met5 only have to lie inside. ``edge_wires`` rebuilds
+every shape of every routed signal net (segments, vias and patches) and
+wants 1 um between each shape and the outline. The only shapes allowed in
+that margin are those of a pin's own net inside the pin's approach. The
+approach is the pin's box grown by 1 um either way along its edge, reaching
+from the outline to 1 um inside it, or to the pin's inner end if that is
+deeper. For example, the met2 pin of ``axi_bready`` spans x = 1,190.64 to
+1,190.78 um on the south edge, so its approach runs from x = 1,189.64 to
+1,191.78 um and from y = 0 to 1 um. The flow's keep-out strip leaves the
+router 0.5 um either side of each pin, which lies inside the approach. The
+line gives the number of shapes within the margin, how many of them lie in
+an approach, and the five closest of the rest. Routing obstructions are not
+wires and are not checked. The placed database has no wires, so there the
+line only notes that the pins alone were checked.
+
+The database's Tcl interface has no iterator over wire shapes, so the script
+decodes each wire itself. On run 15's final database the 344 segments and
+patches that it finds within 1 um of the outline are exactly those of a
+separate reading of the DEF.
+
+Run 15's layout fails both lines, and every other line passes on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``pin_boundary``
+     - ``edge_wires``
+   * - run 15, placed
+     - fails: ``clk`` and ``cfg_clk`` 1.000 um beyond the outline
+     - wires not checked
+   * - run 15, final
+     - fails: the same two pins
+     - fails: 428 shapes within 1 um, 326 of them in their pin's approach,
+       102 shapes of 46 nets outside it
+   * - placed with the current pin placement
+     - passes: 323 pin shapes
+     - wires not checked
+   * - run 15, final, with both clock pins raised 1 um and the wires of the
+       46 nets removed
+     - passes
+     - passes: 213 shapes within 1 um, all in their pin's approach
+
+All 102 shapes of run 15 that fail belong to port nets, whose wires run
+along an edge past their pin's approach: 58 on the south edge, 35 on the east
+and 9 on the west. The closest is the met3 wire of ``cfg_clk``, 0.19 um above
+the south edge from x = 1,056.24 to 1,298.96 um. The flow's keep-out strip
+now covers every one of these stretches. A run takes about 12 seconds on the
+final database, most of it spent decoding the wires, and 2 seconds on the
+placed one.
 
 Start error
 -----------
@@ -382,6 +460,82 @@ missing. ``scripts/integration_figures.py`` prints every figure that the
 integration notes give, from the three Liberty models, the timing and power
 reports, the abstract check, the scan chain report and sign-off's
 ``report.json``, and stops on a missing file, section or figure.
+
+Hand-off constraints
+--------------------
+
+The flow's constraints count each port delay from the clock pin of one
+register, the one nearest the clock's mean arrival, which they find through
+the sign-off command's own Tcl file. A chip team cannot read them without that
+command, so ``scripts/handoff_sdc.tcl`` writes plain constraints for one mode
+at one corner, ``kvtr_engine_MODE_CORNER.sdc`` in the hand-off set. It reads
+the final database with that corner's Liberty and extraction
+(``final.max.spef`` at slow, ``final.nom.spef`` at typical and
+``final.min.spef`` at fast) and ``flow/sdc/MODE.sdc``, and measures each
+clock's mean register arrival as sign-off does. Each port delay that counted
+from a reference register becomes a delay on ``clk`` or ``cfg_clk`` from the
+clock port, with the mean added to an input's budget and taken off an
+output's. At the slow corner, for example, the 5.3 ns input budget of the
+sample stream becomes 12.451 ns and the 6.7 ns output budget of the decision
+stream becomes -0.451 ns. The header names the database, extraction, mode and
+corner and gives both means. Port lists held in variables or filters are
+written out as plain port lists, ``set_propagated_clock`` stands without its condition,
+and every other line is copied. A line of the flow's file that the script does
+not know stops it before anything is written.
+
+The same run then checks the written file. It takes the worst setup and hold
+slack at every input and output port under the flow's constraints, times the
+written file in a second OpenROAD session and compares the two. The second
+session is needed because OpenSTA cannot remove an input delay that has a
+reference pin. The slacks are not expected to agree. For a delay with a
+reference pin the timer takes the register's late arrival in setup checks and
+its early arrival in hold checks, about 5% either side of its mean under the
+derates, while the written file counts from the mean. The script prints both
+offsets for each clock and expects every port's slack to move by exactly that
+much, in the inputs' favour and against the outputs. It fails when a slack
+differs from that by more than 0.010 ns, when a port has paths under one file
+and none under the other, when nothing could be compared, or when the second
+session cannot read the file or warns of a name that matches nothing. ``HANDOFF_SDC_CHECK`` names another file to
+check in place of the one just written, which is how the bad inputs below
+were tried.
+
+On run 15's routed database all six runs pass, and every port slack moved by
+its expected offset to within 0.0001 ns (356 slacks in ``func`` and 354 in
+``shift``, where the resets are held by case analysis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival, ``clk`` (ns)
+     - Mean arrival, ``cfg_clk`` (ns)
+     - Reference register, ``clk``, early and late against the mean (ns)
+     - Reference register, ``cfg_clk``, early and late against the mean (ns)
+   * - slow
+     - 7.151
+     - 7.321
+     - -0.357, +0.358
+     - -0.364, +0.368
+   * - typical
+     - 4.003
+     - 4.214
+     - -0.200, +0.200
+     - -0.211, +0.210
+   * - fast
+     - 2.641
+     - 2.789
+     - -0.132, +0.132
+     - -0.139, +0.140
+
+The hand-off files therefore give the inputs 0.13 to 0.37 ns more setup and
+hold slack than sign-off, and the outputs as much less. ``make handoff`` runs
+the script for both modes at each corner, and a run takes about 45 seconds.
+By hand, with ``DESIGN``, ``BUILD`` and ``WORK`` set as the Makefile sets
+them:
+
+.. code-block:: text
+
+   VIEW_MODE=func VIEW_CORNER=slow openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl
 
 Seen to fail
 ------------
@@ -430,6 +584,29 @@ committed, to see it fail:
    * - ``check_abstract.py``
      - the abstract without its met4 obstruction
      - fails: 93,713 met4 shapes of the GDS outside the obstructions and pins
+   * - ``check_abstract.py``
+     - run 15's abstract, DEF and GDS, a real miss
+     - fails: ``clk`` and ``cfg_clk`` 1.000 um beyond the outline and
+       ``USE SIGNAL``, eight obstructions from y = -1.0 um, GDS extent from
+       y = -1.0 um, two met2 pin shapes (69/16) outside the outline
+   * - ``check_abstract.py``
+     - the passing copy with the pin of ``axi_bready`` raised 0.5 um in the
+       LEF and the DEF
+     - fails: one signal pin shape stops 0.500 um short of the outline
+   * - ``check_abstract.py``
+     - the passing copy with the GDS label of ``axi_bready`` moved to
+       y = -0.5 um
+     - fails: the GDS extent leaves the outline
+   * - ``check_floorplan.tcl``
+     - run 15's final database, a real miss
+     - fails: ``clk`` and ``cfg_clk`` 1.000 um beyond the outline, 102 wire
+       shapes of 46 nets within 1 um of the outline outside their pin's
+       approach, the closest 0.155 um
+   * - ``check_floorplan.tcl``
+     - the passing copy of run 15's final database with a met2 wire of
+       ``axi_bready`` 1.2 um beside its pin, 0.34 um to 5 um above the edge
+     - fails: one shape of one net outside its pin's approach, 0.270 um from
+       the outline. The same wire over the pin passes.
    * - ``gen_cases.py --start-error``
      - ``--rate 1.0 --require 7``
      - fails: +7/16 sample leaves 13 of 15 sectors with bit errors
@@ -454,3 +631,19 @@ committed, to see it fail:
      - the routed database of run 7, a real miss
      - fails at the slow corner: 0.757 ns over both clocks, port registers
        +0.206 ns
+   * - ``handoff_sdc.tcl``
+     - run 15's ``func`` file at the slow corner with the sample stream's
+       input budget 0.1 ns higher (12.551 ns)
+     - fails: 35 of 356 port slacks off by more than 0.010 ns, worst
+       -0.100 ns
+   * - ``handoff_sdc.tcl``
+     - the same file with the sign of the decision stream's setup output
+       delay flipped (0.451 ns)
+     - fails: 35 of 356 port slacks off, worst -0.902 ns
+   * - ``handoff_sdc.tcl``
+     - the same file with ``smp_data[*]`` renamed ``smp_dat[*]``
+     - fails: the second session cannot read the file
+   * - ``handoff_sdc.tcl``
+     - a copy of ``flow/sdc/func.sdc`` with a ``set_clock_latency`` line
+       added
+     - fails: unparsed line, nothing written

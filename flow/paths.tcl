@@ -43,8 +43,8 @@ puts $channel ""
 puts $channel "worst setup slack [worst_slack max]"
 puts $channel "worst hold slack [worst_slack min]"
 
-# Both clocks start at their ports at time zero, so a skew between the ports comes straight off
-# the slack of the paths between them.
+# Both clocks start at their ports at time zero, and the paths between them already carry 0.25 ns
+# of port skew in their uncertainty, so the skew that the block takes is 0.25 ns plus this slack.
 foreach {launch capture} {clk cfg_clk cfg_clk clk} {
   set between [list -from [get_clocks $launch] -to [get_clocks $capture]]
   puts $channel "$launch to $capture: setup slack [worst_slack max {*}$between], hold slack [worst_slack min {*}$between]"
