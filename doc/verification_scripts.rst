@@ -389,12 +389,15 @@ The supply straps on met5 only have to lie inside. ``edge_wires`` rebuilds
 every shape of every routed signal net (segments, vias and patches) and
 wants 1 um between each shape and the outline. The only shapes allowed in
 that margin are those of a pin's own net inside the pin's approach. The
-approach is the pin's box grown by 1 um either way along its edge, reaching
+approach is the pin's box grown by 2 um either way along its edge, reaching
 from the outline to 1 um inside it, or to the pin's inner end if that is
 deeper. For example, the met2 pin of ``axi_bready`` spans x = 1,190.64 to
-1,190.78 um on the south edge, so its approach runs from x = 1,189.64 to
-1,191.78 um and from y = 0 to 1 um. The flow's keep-out strip leaves the
-router 0.5 um either side of each pin, which lies inside the approach. The
+1,190.78 um on the south edge, so its approach runs from x = 1,188.64 to
+1,192.78 um and from y = 0 to 1 um. The flow's keep-out strip obstructs the
+layers that run along each edge and leaves them open 1 um either side of each
+pin. The layers that cross the edge stay open, since a wire on them ends in
+the strip only to reach a pin, and the approach gives the router 2 um of
+room there for a pin's own wire. The
 line gives the number of shapes within the margin, how many of them lie in
 an approach, and the five closest of the rest. Routing obstructions are not
 wires and are not checked. The placed database has no wires, so there the
@@ -418,8 +421,8 @@ Run 15's layout fails both lines, and every other line passes on it:
      - wires not checked
    * - run 15, final
      - fails: the same two pins
-     - fails: 428 shapes within 1 um, 326 of them in their pin's approach,
-       102 shapes of 46 nets outside it
+     - fails: 428 shapes within 1 um, 386 of them in their pin's approach,
+       42 shapes of 17 nets outside it
    * - placed with the current pin placement
      - passes: 323 pin shapes
      - wires not checked
@@ -428,11 +431,11 @@ Run 15's layout fails both lines, and every other line passes on it:
      - passes
      - passes: 213 shapes within 1 um, all in their pin's approach
 
-All 102 shapes of run 15 that fail belong to port nets, whose wires run
-along an edge past their pin's approach: 58 on the south edge, 35 on the east
-and 9 on the west. The closest is the met3 wire of ``cfg_clk``, 0.19 um above
-the south edge from x = 1,056.24 to 1,298.96 um. The flow's keep-out strip
-now covers every one of these stretches. A run takes about 12 seconds on the
+Every shape of run 15 that fails belongs to a port net whose wire runs along
+an edge past its pin's approach. The closest is the met3 wire of ``cfg_clk``,
+0.19 um above the south edge from x = 1,056.24 to 1,298.96 um. The flow's
+keep-out strip now covers every such stretch. With an approach of 1 um, run
+15 had 102 shapes of 46 nets outside it. A run takes about 12 seconds on the
 final database, most of it spent decoding the wires, and 2 seconds on the
 placed one.
 
@@ -599,14 +602,14 @@ committed, to see it fail:
      - fails: the GDS extent leaves the outline
    * - ``check_floorplan.tcl``
      - run 15's final database, a real miss
-     - fails: ``clk`` and ``cfg_clk`` 1.000 um beyond the outline, 102 wire
-       shapes of 46 nets within 1 um of the outline outside their pin's
+     - fails: ``clk`` and ``cfg_clk`` 1.000 um beyond the outline, 42 wire
+       shapes of 17 nets within 1 um of the outline outside their pin's
        approach, the closest 0.155 um
    * - ``check_floorplan.tcl``
      - the passing copy of run 15's final database with a met2 wire of
-       ``axi_bready`` 1.2 um beside its pin, 0.34 um to 5 um above the edge
+       ``axi_bready`` 2.4 um beside its pin, 0.34 um to 5 um above the edge
      - fails: one shape of one net outside its pin's approach, 0.270 um from
-       the outline. The same wire over the pin passes.
+       the outline. The same wire over the pin, or 1.2 um beside it, passes.
    * - ``gen_cases.py --start-error``
      - ``--rate 1.0 --require 7``
      - fails: +7/16 sample leaves 13 of 15 sectors with bit errors

@@ -51,16 +51,18 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
 
 # Edge keep-out
 # Signal wires keep 1 um from the outline, so that a copy of the block needs no halo beyond
-# its outline for the chip's own wires. Each routing layer is obstructed in a 1 um strip along
-# every edge, except over each pin and 0.5 um either side of it, where the pin's own wire
-# comes in.
+# its outline for the chip's own wires. The layers that run along an edge are obstructed in a
+# 1 um strip beside it, except within 1 um of each pin, where its own wire comes in. The
+# layers that cross an edge stay open: a wire on them ends in the strip only at a pin, and
+# the global router counts a crossing track as blocked over a whole 6.9 um cell, which
+# left the channel below the bottom macro row without the capacity it needs.
 set keepout 1.0
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die_box [$block getDieArea]
-set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+lassign [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]] dx0 dy0 dx1 dy1
 set band [expr {round($keepout * $micron)}]
-set side_gap [expr {round(0.5 * $micron)}]
+
 # Pin spans along each edge, in database units
 set spans {west {} east {} south {} north {}}
 foreach bterm [$block getBTerms] {
@@ -70,44 +72,50 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      if {$x0 <= [lindex $die 0]} {
-        dict lappend spans west [list [expr {$y0 - $side_gap}] [expr {$y1 + $side_gap}]]
-      } elseif {$x1 >= [lindex $die 2]} {
-        dict lappend spans east [list [expr {$y0 - $side_gap}] [expr {$y1 + $side_gap}]]
-      } elseif {$y0 <= [lindex $die 1]} {
-        dict lappend spans south [list [expr {$x0 - $side_gap}] [expr {$x1 + $side_gap}]]
-      } elseif {$y1 >= [lindex $die 3]} {
-        dict lappend spans north [list [expr {$x0 - $side_gap}] [expr {$x1 + $side_gap}]]
+      if {$x0 <= $dx0} {
+        dict lappend spans west [list $y0 $y1]
+      } elseif {$x1 >= $dx1} {
+        dict lappend spans east [list $y0 $y1]
+      } elseif {$y0 <= $dy0} {
+        dict lappend spans south [list $x0 $x1]
+      } elseif {$y1 >= $dy1} {
+        dict lappend spans north [list $x0 $x1]
       } else {
         utl::error FLW 60 "pin [$bterm getName] does not reach the outline"
       }
     }
   }
 }
-# Stretches of each edge between the pin spans
-proc open_stretches {start end spans} {
+
+# Stretches of an edge between the pin spans, each span widened by the gap
+proc open_stretches {start end spans gap} {
   set stretches {}
   set from $start
   foreach span [lsort -integer -index 0 $spans] {
     lassign $span low high
-    if {$low > $from} {
-      lappend stretches [list $from $low]
+    if {$low - $gap > $from} {
+      lappend stretches [list $from [expr {$low - $gap}]]
     }
-    set from [expr {max($from, $high)}]
+    set from [expr {max($from, $high + $gap)}]
   }
   if {$from < $end} {
     lappend stretches [list $from $end]
   }
   return $stretches
 }
-lassign $die dx0 dy0 dx1 dy1
+
 set keepout_boxes 0
 foreach layer_name {met1 met2 met3 met4} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   foreach side {west east south north} {
-    set vertical [expr {$side in {west east}}]
-    set stretches [open_stretches [expr {$vertical ? $dy0 : $dx0}] [expr {$vertical ? $dy1 : $dx1}] \
-      [dict get $spans $side]]
+    set vertical_edge [expr {$side in {west east}}]
+    if {$vertical_edge == $horizontal} {
+      continue
+    }
+    set gap [expr {round(1.0 * $micron)}]
+    set stretches [open_stretches [expr {$vertical_edge ? $dy0 : $dx0}] [expr {$vertical_edge ? $dy1 : $dx1}] \
+      [dict get $spans $side] $gap]
     foreach stretch $stretches {
       lassign $stretch low high
       switch $side {
@@ -121,4 +129,4 @@ foreach layer_name {met1 met2 met3 met4} {
     }
   }
 }
-puts "edge keep-out: $keepout_boxes obstructions of [format %.1f $keepout] um on met1 to met4"
+puts "edge keep-out: $keepout_boxes obstructions of [format %.1f $keepout] um"

@@ -225,10 +225,12 @@ verdict clock_pins $inside [format "%s, %s to %s gap %.1f to %.1f um, %.1f um fr
 # Pins on the outline
 # Signal pins lie inside the die with their outer edge on the outline. Supply straps only need
 # to lie inside. Each signal pin opens an approach for its own net's wires: the pin's box grown
-# by 1 um either way along its edge, from the outline to 1 um inside it or to the pin's inner
-# end if that is deeper. A pin that crosses the outline still gets its approach, so that its
+# by 2 um either way along its edge, from the outline to 1 um inside it or to the pin's inner
+# end if that is deeper. The flow's keep-out leaves the router the same 2 um on the layers
+# that cross the edge. A pin that crosses the outline still gets its approach, so that its
 # wires are not reported twice.
 set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set along [expr {2 * $margin}]
 lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x0 die_y0 die_x1 die_y1
 set approaches [dict create]
 set stray_pins {}
@@ -249,13 +251,13 @@ foreach bterm [$block getBTerms] {
         continue
       }
       if {$x0 <= $die_x0} {
-        set approach [list $die_x0 [expr {$y0 - $margin}] [expr {max($x1, $die_x0 + $margin)}] [expr {$y1 + $margin}]]
+        set approach [list $die_x0 [expr {$y0 - $along}] [expr {max($x1, $die_x0 + $margin)}] [expr {$y1 + $along}]]
       } elseif {$x1 >= $die_x1} {
-        set approach [list [expr {min($x0, $die_x1 - $margin)}] [expr {$y0 - $margin}] $die_x1 [expr {$y1 + $margin}]]
+        set approach [list [expr {min($x0, $die_x1 - $margin)}] [expr {$y0 - $along}] $die_x1 [expr {$y1 + $along}]]
       } elseif {$y0 <= $die_y0} {
-        set approach [list [expr {$x0 - $margin}] $die_y0 [expr {$x1 + $margin}] [expr {max($y1, $die_y0 + $margin)}]]
+        set approach [list [expr {$x0 - $along}] $die_y0 [expr {$x1 + $along}] [expr {max($y1, $die_y0 + $margin)}]]
       } elseif {$y1 >= $die_y1} {
-        set approach [list [expr {$x0 - $margin}] [expr {min($y0, $die_y1 - $margin)}] [expr {$x1 + $margin}] $die_y1]
+        set approach [list [expr {$x0 - $along}] [expr {min($y0, $die_y1 - $margin)}] [expr {$x1 + $along}] $die_y1]
       } else {
         continue
       }
