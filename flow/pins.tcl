@@ -52,81 +52,23 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
 # Edge keep-out
 # Signal wires keep 1 um from the outline, so that a copy of the block needs no halo beyond
 # its outline for the chip's own wires. The layers that run along an edge are obstructed in a
-# 1 um strip beside it, except within 1 um of each pin, where its own wire comes in. The
-# layers that cross an edge stay open: a wire on them ends in the strip only at a pin, and
-# the global router counts a crossing track as blocked over a whole 6.9 um cell, which
-# left the channel below the bottom macro row without the capacity it needs.
-set keepout 1.0
+# 1 um strip beside it, over its whole length, and the pins, which lie on the layers that cross
+# it, are reached straight on their own layer. An opening at each pin merged into one along
+# the 2 um pin pitch of the stream buses, where a met2 wire then ran 28 um along the east edge
+# inside the strip. The crossing layers stay open, since the global router counts a crossing
+# track as blocked over a whole 6.9 um cell and left the channel below the bottom macro row
+# without the capacity it needs.
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 set die_box [$block getDieArea]
 lassign [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]] dx0 dy0 dx1 dy1
-set band [expr {round($keepout * $micron)}]
-
-# Pin spans along each edge, in database units
-set spans {west {} east {} south {} north {}}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      if {$x0 <= $dx0} {
-        dict lappend spans west [list $y0 $y1]
-      } elseif {$x1 >= $dx1} {
-        dict lappend spans east [list $y0 $y1]
-      } elseif {$y0 <= $dy0} {
-        dict lappend spans south [list $x0 $x1]
-      } elseif {$y1 >= $dy1} {
-        dict lappend spans north [list $x0 $x1]
-      } else {
-        utl::error FLW 60 "pin [$bterm getName] does not reach the outline"
-      }
-    }
-  }
-}
-
-# Stretches of an edge between the pin spans, each span widened by the gap
-proc open_stretches {start end spans gap} {
-  set stretches {}
-  set from $start
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span low high
-    if {$low - $gap > $from} {
-      lappend stretches [list $from [expr {$low - $gap}]]
-    }
-    set from [expr {max($from, $high + $gap)}]
-  }
-  if {$from < $end} {
-    lappend stretches [list $from $end]
-  }
-  return $stretches
-}
-
-set keepout_boxes 0
+set band [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 foreach layer_name {met1 met2 met3 met4} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-  foreach side {west east south north} {
-    set vertical_edge [expr {$side in {west east}}]
-    if {$vertical_edge == $horizontal} {
-      continue
-    }
-    set gap [expr {round(1.0 * $micron)}]
-    set stretches [open_stretches [expr {$vertical_edge ? $dy0 : $dx0}] [expr {$vertical_edge ? $dy1 : $dx1}] \
-      [dict get $spans $side] $gap]
-    foreach stretch $stretches {
-      lassign $stretch low high
-      switch $side {
-        west { set box [list $dx0 $low [expr {$dx0 + $band}] $high] }
-        east { set box [list [expr {$dx1 - $band}] $low $dx1 $high] }
-        south { set box [list $low $dy0 $high [expr {$dy0 + $band}]] }
-        north { set box [list $low [expr {$dy1 - $band}] $high $dy1] }
-      }
-      odb::dbObstruction_create $block $layer {*}$box
-      incr keepout_boxes
-    }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    odb::dbObstruction_create $block $layer $dx0 $dy0 $dx1 [expr {$dy0 + $band}]
+    odb::dbObstruction_create $block $layer $dx0 [expr {$dy1 - $band}] $dx1 $dy1
+  } else {
+    odb::dbObstruction_create $block $layer $dx0 $dy0 [expr {$dx0 + $band}] $dy1
+    odb::dbObstruction_create $block $layer [expr {$dx1 - $band}] $dy0 $dx1 $dy1
   }
 }
-puts "edge keep-out: $keepout_boxes obstructions of [format %.1f $keepout] um"
