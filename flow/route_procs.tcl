@@ -292,10 +292,36 @@ proc clear_changed_nets {before} {
 
 # Detailed routing of the open nets, then up to three rounds of antenna repair, each followed
 # by another routing pass over the nets that the diodes changed
+#
+# A repair can leave a cell where one of its pins has no access point. In run 17 a register's
+# RESET_B beside its new neighbours stopped the detailed router (DRT-1231). Such a cell moves one
+# site at a time, right then left and further, inside an incremental global route, its nets lose
+# their wires, and the routing starts again.
 proc route_open_nets {stage} {
-  global work
+  global work block
   set route_args [list -output_drc $work/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$try > 6 || ![regexp {Pin (\S+)/\S+ does not have access point} $log -> name]} {
+      error $message
+    }
+    set inst [$block findInst $name]
+    set before [net_pins]
+    global_route -start_incremental
+    lassign [$inst getLocation] x y
+    set step [expr {($try % 2 ? 1 : -1) * (($try + 1) / 2) * $site}]
+    puts "pin access: $name has a pin without access, moved [expr {$step / $site}] sites"
+    $inst setLocation [expr {$x + $step}] $y
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $work/reports/${stage}_congestion_access.rpt
+    clear_changed_nets $before
+  }
   for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $work/reports/${stage}_antennas_$round.txt]
     puts "antenna round $round: $violations nets over the ratio"
