@@ -255,9 +255,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
 # Buffers
 # A net that no stronger driver brings to the target (the largest flops, delay cells, nets
-# that already have the strongest cell of their kind) gets a buffer beside its driver, which
-# takes the net and its diodes. The new nets have no extracted wires until this stage
-# extracts its own.
+# that already have the strongest cell of their kind) gets a buffer, which takes the net and
+# its diodes. The new nets have no extracted wires until this stage extracts its own. The
+# buffer stands beside the driver, or halfway to the loads' centre where that is more than
+# 200 um away: in run 18 buffers beside their drivers left three long SRAM data nets at up
+# to 0.62 ns, since the wire stayed whole behind them.
 foreach entry $unfixed {
   lassign $entry slew net driver
   set inst [$driver getInst]
@@ -266,6 +268,18 @@ foreach entry $unfixed {
     continue
   }
   lassign [$inst getLocation] x y
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set load_x 0.0
+  set load_y 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    set load_x [expr {$load_x + $lx / double([llength $loads])}]
+    set load_y [expr {$load_y + $ly / double([llength $loads])}]
+  }
+  if {[llength $loads] && abs($load_x - $x) + abs($load_y - $y) > 200 * $micron} {
+    set x [expr {round(($x + $load_x) / 2.0)}]
+    set y [expr {round(($y + $load_y) / 2.0)}]
+  }
   puts [format "%s (%s): %.3f ns, buffered" [$net getName] [[$inst getMaster] getName] $slew]
   add_buffer $net [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
 }
