@@ -162,3 +162,81 @@ Second review
        and they give no output (``STATUS.STRAY``).
      - bench run ``test=core_reset`` (the rest of a cut sector is sent
        without ``smp_first`` and must give no output): passes
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as the chip team that places eight copies of the block
+would read it. Each row gives release 1.0's figure, the change, and the
+figure of release 1.1 (run 19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The mean ``clk`` insertion is 7.15 ns at ss and 2.64 ns at ff, more
+       than half the period, built from about 13 clkbuf_16 stages, 160 delay
+       cells and 228 hold buffers after them. Every nanosecond of it is
+       uncommon clock path under the 5% derates, its 4.5 ns spread over the
+       corners is what the chip's tree must track, and it costs clock power.
+     - high
+     - Clock gates copied by register region and placed at their own
+       registers, the root gate held above the ``clk`` pin in placement and
+       fed from the pin through two repeaters, every clock net held to
+       0.35 ns of slew at ss by the tree stage itself, and nets named apart
+       from their buffers. Three attempts were judged at the tree stage
+       (``runs/r16_tree_and_keepout.rst``).
+     - sign-off's mean latency 4.52 ns at ss, 2.58 ns at tt and
+       1.70 ns at ff (run 19), with 130 delay cells and 177 hold buffers
+       at the tree stage, and 129 delay cells and 241 hold buffers in the
+       final netlist (release 1.0: 232 and 315). Clock network power
+       8.96 mW at full load and 1.42 mW idle, from 9.36 and 1.02 mW: idle
+       rose because the root gate's region copies sit on the always-on
+       tree. Setup at ss is +0.243 ns against release 1.0's +0.250 ns, on
+       the root gate's enable (``runs/r19_release.rst``), so that margin
+       stays open; hold +0.054 ns at ff, skew 0.413 ns, port registers
+       within 0.140 ns of their clock's mean.
+   * - I2
+     - The paths between ``clk`` and ``cfg_clk`` had 0.103 ns and 0.123 ns
+       of hold slack at ff, so the chip had to hold ``cfg_clk`` within that
+       window of ``clk`` at every copy's pins, over two trees, eight copies
+       and three corners.
+     - high
+     - Both modes' constraints carry 0.25 ns of port skew each way between
+       the clocks as inter-clock uncertainty, on top of each clock's own,
+       and the flow repairs hold against it.
+     - sign-off at every corner in both modes (run 19). With 0.25 ns taken,
+       the paths between the clocks keep 0.100 ns (into ``cfg_clk``) and
+       0.068 ns (into ``clk``) of hold at ff, so the release supports
+       ``cfg_clk`` from 0.318 ns before to 0.350 ns after ``clk``
+       (integration notes, *Clocks*).
+   * - I3
+     - The ``clk`` and ``cfg_clk`` pins reached 1.0 um below the outline in
+       the LEF and the GDS, the abstract obstructed from y = -1.0 um, signal
+       wires ran within 0.2 um of the south edge, and both clock pins were
+       ``USE SIGNAL``.
+     - high
+     - Both clock pins inside the outline with their outer edge on it and
+       ``USE CLOCK``, and a 1 um keep-out on the routing layers that run
+       along each edge. The abstract and floorplan checks fail on a shape
+       outside the outline or a signal wire in the margin outside its pin's
+       approach, and both fail on release 1.0's layout.
+     - ``make check-final`` and the abstract check on run 19: every pin on
+       the outline, 243 shapes within 1 um of the outline, all in their
+       pin's approach; the abstract and GDS inside the outline.
+   * - I4
+     - The hand-off SDC sourced the sign-off command's procedure file to
+       place the port budgets at the mean clock arrival, so the chip team
+       could not read it.
+     - medium
+     - ``make handoff`` writes the constraints of each mode at each corner
+       with the mean arrival as a number, from ``scripts/handoff_sdc.tcl``,
+       which checks the written file against the flow's port by port.
+     - six files in run 19's hand-off set, each checked: every port slack
+       moved by the reference register's offset to within 0.0001 ns

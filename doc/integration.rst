@@ -9,9 +9,9 @@ clocks, resets and test controls on the south. This page gives what the chip
 needs to place, supply, clock and time the copies, and the conditions under
 which an engine decodes correctly.
 
-The figures come from run 15, the release run: ``make signoff`` from a clean
-checkout of commit 05cd4e6 (release 1.0), which passed sign-off and built the
-hand-off set. They are read in three ways: from sign-off's own run of it
+The figures come from run 19, the release run of release 1.1 (commit
+121c574): a clean checkout of commit dd80c40 brought to the release commit,
+on which ``make signoff`` passed sign-off and built the hand-off set. They are read in three ways: from sign-off's own run of it
 (``build/signoff/kvtr_engine``, ``report.json``), from the hand-off set, and
 from the commands named beside them. ``python3 scripts/integration_figures.py``
 prints every figure here that a build holds. Each figure is given once, in a
@@ -25,8 +25,8 @@ file from the final database and its three extractions. ``SHA256SUMS`` in the
 same folder lists every file. The GDS is the one that sign-off judged (the
 same SHA-256 as in its ``report.json``). Nothing of the set is committed except
 the release run's cell listing and short excerpts of its timing and power
-reports, in ``runs/r15_release_cells.txt`` and
-``runs/r15_release_excerpts.txt`` (written by ``scripts/release_record.py``).
+reports, in ``runs/r19_release_cells.txt`` and
+``runs/r19_release_excerpts.txt`` (written by ``scripts/release_record.py``).
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +55,11 @@ reports, in ``runs/r15_release_cells.txt`` and
      - parasitics for the slow, typical and fast corners, extracted with the
        kit's OpenRCX rules at maximum, nominal and minimum RC as sign-off does
      - flat timing, power
-   * - ``kvtr_engine_func.sdc``, ``kvtr_engine_shift.sdc``
-     - the constraints of both modes as the block was signed off
-     - the block's budgets
+   * - ``kvtr_engine_MODE_CORNER.sdc``
+     - the constraints of ``func`` and ``shift`` at the slow, typical and
+       fast corners, with every port delay counted from its clock port and
+       that corner's mean register arrival written in
+     - the block's budgets, in any timer
    * - ``timing/MODE_CORNER.rpt``
      - worst setup and hold path of each path group, clock paths expanded,
        and the clock latency, for ``func`` and ``shift`` at each corner
@@ -73,10 +75,21 @@ reports, in ``runs/r15_release_cells.txt`` and
        the restricted cell list, then the same instances by kind
      - cell-list sign-off
 
-The two source SDC files take their port budgets from ``at_mean_arrival``, a
-procedure that the sign-off command supplies (``/opt/signoff/sdc.tcl``).
-Outside this project the files under ``timing/`` serve instead, since the
-timer wrote them with each budget's reference register named.
+The flow's own constraints (``flow/sdc/func.sdc`` and ``shift.sdc``) take
+their port budgets from ``at_mean_arrival``, a procedure that the sign-off
+command supplies, which counts each budget from the clock pin of the register
+nearest the clock's mean arrival. The hand-off files state the same budgets
+as plain numbers. ``scripts/handoff_sdc.tcl`` measures each clock's mean
+arrival at the corner, adds it to each input budget and takes it off each
+output budget. At the slow corner, for example, the 5.3 ns input budget of
+the sample stream becomes 5.3 + 4.497 = 9.797 ns after the ``clk`` port's
+edge. The script then times the written file in a second session and
+compares every port's slack with the flow's constraints. The two differ by
+the reference register's offset under the 5% derates (its late arrival in
+setup checks and its early one in hold checks, about 5% either side of the
+mean), and every port moved by exactly that offset, to within 0.0001 ns, in
+all six files of run 19. Each file's header names its database, extraction,
+mode and corner and gives both means.
 
 Each Liberty model is written in an openroad session of its own, with only
 that corner's cell library and parasitics loaded. With several corners loaded
@@ -127,19 +140,26 @@ abstract check prints them (``build/flow/reports/abstract_check.txt``).
      - ``VPWR``, ``VGND``
      - see *Power grid*
 
-The ``clk`` and ``cfg_clk`` pins are 2 um long and reach 1.0 um below the
-south edge, in the LEF and in the GDS alike. The chip must keep its own met2
-at least the met2 spacing away from those two stubs.
+Every pin lies inside the outline with its outer edge on it, in the LEF, the
+DEF and the GDS. The stream pins are 0.8 um long on met3, the south pins
+0.485 um long on met2, and ``clk`` and ``cfg_clk`` 2 um long on met2. Both
+clock ports are ``USE CLOCK`` in the abstract. The abstract obstructs every
+layer over the outline and nowhere beyond it.
 
-The block's cells, wells and grid stay 9.9 um inside the outline, but its
-signal wires use that margin on met1 to met4, some within 0.2 um of the south
-edge. The abstract obstructs every layer from y = -1.0 um to 1,605.04 um over
-the full width, which covers all of the block's shapes, and the strip above
-it, up to the north edge, holds none. The chip's wires must therefore stay
-outside the outline, apart from those that land on the pins. Its cells need a
-halo of one row (2.72 um) around the block, because a cell's met1 rail
-overhangs its row edge and would come within spacing of the block's wires
-along the south edge.
+The block's cells, wells and grid stay 9.9 um inside the outline. Its
+signal wires keep 1 um from the outline, except where a pin's own wire comes
+in: the routing layers that run along each edge are obstructed in a 1 um
+strip beside it, and the layers that cross it end there only at a pin. The
+floorplan check holds every routed shape to this. In run 19, 243 wire shapes
+lie within 1 um of the outline, every one on a pin's own net within 2 um of
+that pin along the edge (``make check-final``).
+
+A copy therefore needs no halo. The chip keeps its own shapes outside the
+outline, a cell row ending at the block included, and its wires need no more
+than each layer's spacing from the outline: the block's nearest wire is
+1 um inside it, which covers the widest spacing of met1 to met4, except at
+the pins, where the chip's wire lands on the pin and the block's own wire
+meets it from inside.
 
 ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot``, ``axi_awprot``,
 ``axi_wdata[31:24]`` and ``axi_wstrb[3]`` are not read inside the block and
@@ -191,19 +211,19 @@ points where the chip feeds them.
    :header-rows: 1
 
    * - Rail
-     - Static drop (run 15, sign-off, tt)
+     - Static drop (run 19, sign-off, tt)
      - Worst at
    * - ``VPWR``
-     - 0.228 mV (0.0127%)
-     - ``u_sv4.u_mem``
+     - 0.229 mV (0.0127%)
+     - ``u_sv3.u_mem``
    * - ``VGND``
-     - 0.311 mV (0.0173%)
-     - ``clkrelay_1017516``
+     - 0.232 mV (0.0129%)
+     - ``clkreach_217519``
 
 The specification allows 3% a rail, 54 mV at 1.8 V, shared between the
-block and the chip because their drops add. The block takes 0.31 mV of it,
+block and the chip because their drops add. The block takes 0.23 mV of it,
 which leaves the rest to the chip's grid and to the straps themselves. At the
-full-load power under *Power* each copy draws 30.2 mA at 1.8 V.
+full-load power under *Power* each copy draws 30.0 mA at 1.8 V.
 
 Clocks
 ------
@@ -214,10 +234,9 @@ its rising edges on every other rising edge of ``clk``. The constraints start
 both clocks at their ports at time zero, with 0.4 ns of setup and 50 ps of
 hold uncertainty, and sign-off assumed a ``clkbuf_8`` driving each port.
 
-The insertion delay is long, about half the period at ss. Sign-off gives the mean arrival over each
-clock's registers, measured with the ``clkbuf_8`` at the port. The models give
-the range from the port itself, as their ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs.
+Sign-off gives the mean arrival over each clock's registers, measured with
+the ``clkbuf_8`` at the port. The models give the range from the port
+itself, as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 .. list-table::
    :header-rows: 1
@@ -228,25 +247,28 @@ the range from the port itself, as their ``min_clock_tree_path`` and
      - ``cfg_clk`` mean (ns)
      - ``cfg_clk`` model range (ns)
    * - ss 1.60 V 100 C
-     - 7.151
-     - 5.101 to 7.174
-     - 7.321
-     - 7.029 to 7.182
+     - 4.497
+     - 2.686 to 4.546
+     - 4.518
+     - 4.261 to 4.408
    * - tt 1.80 V 25 C
-     - 4.003
-     - 2.823 to 4.112
-     - 4.214
-     - 4.059 to 4.143
+     - 2.487
+     - 1.460 to 2.569
+     - 2.579
+     - 2.441 to 2.521
    * - ff 1.95 V -40 C
-     - 2.641
-     - 1.855 to 2.739
-     - 2.789
-     - 2.697 to 2.750
+     - 1.649
+     - 0.961 to 1.700
+     - 1.704
+     - 1.621 to 1.671
 
-Means are from sign-off's ``clock_arrival`` figures of run 15, ranges from the
-rising-edge arcs of the three models. A mean can exceed the model's upper end
-(``cfg_clk``), because the mean includes the ``clkbuf_8`` at the port and the
-model does not.
+Means are from sign-off's ``clock_arrival`` figures of run 19, ranges from the
+rising-edge arcs of the three models. The lower end of the ``clk`` range is
+the SRAM clock pins, which stand on their own gates ahead of the register
+tree. A mean can exceed the model's upper end (``cfg_clk``), because the mean
+includes the ``clkbuf_8`` at the port and the model does not. Release 1.0's
+tree had a mean of 7.32 ns at ss; this one is 2.8 ns shorter, so the chip's
+tree must track 2.9 ns between ss and ff instead of 4.5 ns.
 
 The chip's tree must allow for this latency. Each copy's clock pins are
 sinks with the models' insertion delay, so the registers around a copy are
@@ -255,11 +277,12 @@ early by that much. Without it the ports' hold arcs (next section) cannot be
 met. All eight copies have the same tree, so one copy's latency serves for
 every copy.
 
-The block assumes that the two clock ports rise together. Paths between the
-clocks are timed inside the block and appear in no model, so a skew between
-the ports comes straight off their slack, which the chip's own timing cannot
-see. The slack of those paths, from the timing reports of the hand-off set
-(``make handoff``, run 15):
+Paths between the clocks are timed inside the block and appear in no model.
+The block closes with ``cfg_clk`` anywhere from 0.25 ns before to 0.25 ns
+after ``clk`` at its pins, at every corner and in both modes: the
+constraints give those paths 0.25 ns of uncertainty on top of each clock's
+own. What slack they keep beyond that, from the timing reports of the
+hand-off set (``make handoff``, run 19):
 
 .. list-table::
    :header-rows: 1
@@ -268,23 +291,25 @@ see. The slack of those paths, from the timing reports of the hand-off set
      - ``clk`` to ``cfg_clk`` setup / hold (ns)
      - ``cfg_clk`` to ``clk`` setup / hold (ns)
    * - ss, ``func``
-     - 3.025 / 0.573
-     - 4.458 / 0.571
+     - 2.009 / 1.124
+     - 3.829 / 0.818
    * - tt, ``func``
-     - 4.737 / 0.202
-     - 5.179 / 0.261
+     - 4.116 / 0.372
+     - 4.794 / 0.284
    * - ff, ``func``
-     - 5.288 / 0.103
-     - 5.553 / 0.123
+     - 4.798 / 0.100
+     - 5.234 / 0.068
    * - ss, tt, ff, ``shift``
-     - hold as in ``func``, setup over 16 ns
+     - hold as in ``func``, setup over 15 ns
      - hold as in ``func``, setup over 17 ns
 
 A ``cfg_clk`` port that rises after ``clk`` takes its lag from the hold of the
 paths into ``cfg_clk``, and one that rises first takes its lead from the hold
-of the paths into ``clk``. The chip must therefore hold ``cfg_clk`` at each
-copy's pins within 0.103 ns after and 0.123 ns before ``clk``, its own
-variation included, and it must check this itself at every corner.
+of the paths into ``clk``. The release therefore supports ``cfg_clk`` at each
+copy's pins up to 0.350 ns after and 0.318 ns before ``clk`` (0.25 ns plus
+the hold slack at ff), each clock's own 50 ps of uncertainty kept. The chip
+divides ``cfg_clk`` through a flip-flop and its own tree, and must keep the
+two trees within that window at every corner.
 
 Port timing
 -----------
@@ -349,57 +374,58 @@ captures it. "Hold" is the time after the edge until which an input must stay.
      - ss clock to output, max (ns)
      - ff clock to output, min (ns)
    * - ``smp_valid``, ``smp_data``, ``smp_first``, ``smp_last``
-     - 1.961 / 5.604
-     - 1.011 / 2.170
+     - -1.049 / 2.719
+     - -0.206 / 1.074
      -
      -
    * - ``smp_ready``
      -
      -
-     - 13.031
-     - 4.568
+     - 10.074
+     - 3.472
    * - ``dec_ready``
-     - 1.989 / 5.562
-     - 0.964 / 2.115
+     - -0.180 / 2.768
+     - 0.097 / 1.097
      -
      -
    * - ``dec_valid``, ``dec_data``, ``dec_first``, ``dec_last``
      -
      -
-     - 12.194
-     - 3.060
+     - 9.669
+     - 1.997
    * - AXI4-Lite inputs
-     - 1.556 / 5.790
-     - 0.930 / 2.276
+     - -2.073 / 3.279
+     - -0.539 / 1.281
      -
      -
    * - AXI4-Lite outputs
      -
      -
-     - 9.339
-     - 2.971
+     - 6.543
+     - 1.905
    * - ``scan_in``
-     - 4.204 / 5.483
-     - 1.772 / 2.146
+     - 0.848 / 3.272
+     - 0.570 / 1.262
      -
      -
    * - ``scan_out``
      -
      -
-     - 9.518
-     - 3.012
+     - 6.848
+     - 2.082
 
 Clock-to-output figures are interpolated at the load named above, over both
-output edges. The hold arcs are long because they carry the insertion delay.
-For example, at ss ``smp_data`` must stay until 5.604 ns after the ``clk`` pin
-rises. A front end clocked 7.151 ns after that pin, as *Clocks* asks, changes
-its outputs well after that.
+output edges, from run 19's models. A negative "latest" means that the input
+must arrive that long before the clock pin rises. The hold arcs are long
+because they carry the insertion delay. For example, at ss ``smp_data`` must
+stay until 2.719 ns after the ``clk`` pin rises. A front end clocked 4.497 ns
+after that pin, as *Clocks* asks, changes its outputs well after that.
 
-The largest input capacitances in the slow model are 66.8 fF on one
-``axi_araddr`` bit, 63.3 fF on ``cfg_clk``, 44.0 fF on ``clk``, 40.5 fF on
-one ``scan_in`` bit, 38.5 fF on ``dec_ready``, 29.8 fF on ``test_mode``,
-26.8 fF on one ``axi_wdata`` bit and 25.4 fF on ``scan_en``. Every other input
-is at most 24.0 fF.
+The largest input capacitances in the slow model are 95.6 fF on
+``axi_araddr[3]``, 65.1 fF on ``axi_araddr[2]``, 64.6 fF on ``cfg_clk``,
+61.7 fF on ``clk``, 51.7 fF on ``scan_in[2]``, 51.1 fF on ``axi_wdata[0]``,
+32.9 fF on ``scan_en`` and 31.6 fF on ``test_mode``. Every other input is at
+most 26.8 fF.
 
 Resets
 ------
@@ -446,12 +472,12 @@ Test
 ``scan_en`` and ``test_mode`` must be held low in functional use. The block
 holds eight scan chains, chain n running from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 and 1 hold 240 flip-flops and chains 2 to 7 hold 239
-(``build/flow/reports/scan_chains.txt``, run 15).
+(``build/flow/reports/scan_chains.txt``, run 19).
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high and both resets
 high, and drives one clock of 25 MHz or slower into ``clk`` and ``cfg_clk``
 in phase. 240 clocks load or unload every chain. Some chains pass from
-``cfg_clk`` to ``clk`` flip-flops without lock-up latches, so the skew limit
+``cfg_clk`` to ``clk`` flip-flops without lock-up latches, so the window
 between the two ports under *Clocks* holds in shift too. Capture cycles, in
 which the tester may pulse a reset, are not a sign-off mode of the block.
 
@@ -471,17 +497,20 @@ every figure that includes a macro is an estimate.
      - One copy
      - Source
    * - full load, whole block (estimate)
-     - 54.44 mW, of it 15.40 mW in the macros
-     - run 15, sign-off
+     - 54.04 mW, of it 15.40 mW in the macros
+     - run 19, sign-off
    * - full load, standard cells
-     - 38.44 mW
-     - ``make power``, run 15
+     - 38.03 mW
+     - ``make power``, run 19
    * - idle, standard cells
-     - 1.122 mW, 2.92% of full load (limit 15%)
-     - ``make power``, run 15
+     - 1.521 mW, 4.00% of full load (limit 15%)
+     - ``make power``, run 19
    * - idle, whole block (estimate)
-     - 1.198 mW
-     - ``make power``, run 15
+     - 1.597 mW
+     - ``make power``, run 19
+   * - clock network, full load / idle
+     - 8.963 / 1.423 mW
+     - ``make power``, run 19
 
 .. list-table::
    :header-rows: 1
@@ -502,12 +531,16 @@ every figure that includes a macro is an estimate.
      - 0.364
      - 0.0095
 
-``make power`` here ran on run 15's ``final.v`` with its nominal extraction
+``make power`` here ran on run 19's ``final.v`` with its nominal extraction
 (``final.nom.spef``), and its report is ``kvtr_engine_power.txt`` in the
-hand-off set. The specification allows 4 mW a macro. Eight copies draw about
-436 mW at full load and 9.6 mW in idle. When all eight idle, the root clock
-gates close and only the always-on branch, the configuration interface and
-leakage draw power.
+hand-off set. The specification allows 4 mW a macro. The clock network is
+the timer's clock group: the tree's buffers, delay cells and clock gates with
+the switching of every clock net, register clock pins included. The
+registers' own internal clock power stays with the sequential cells. Eight
+copies draw about 432 mW at full load and 12.8 mW in idle. When all eight
+idle, the root clock gates close, and the always-on branch, the region
+copies of the root gate on it, the configuration interface and leakage draw
+power.
 
 Conditions of use
 -----------------
@@ -566,7 +599,7 @@ comes from.
 
    * - Figures
      - Source
-   * - pins, outline, met5 straps, pin stubs beyond the outline
+   * - pins, outline, met5 straps, pins off the outline
      - ``build/flow/reports/abstract_check.txt``, written by ``make handoff``
    * - slack between the clocks
      - ``build/kvtr_engine/handoff/timing/*.rpt``, ``make handoff``

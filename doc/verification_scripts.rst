@@ -209,6 +209,10 @@ For each window it reads the window's VCD under the engine's scope
 (``kvtr_power_top/bench/dut``) and reports power. The standard-cell power is
 the sum of the sequential, combinational and clock groups. Each macro's power
 comes from ``report_power -instances`` on every ``sky130_sram_*`` instance.
+The clock network's power is the clock group alone: the tree's buffers,
+delay cells and clock gates, with the switching of every clock net and so of
+the register clock pins. The registers' internal clock power is part of the
+sequential group and is not split out. A report without a clock group fails.
 
 The script fails when:
 
@@ -453,7 +457,9 @@ Release record and integration figures
 
 Two scripts only read what a build made, and write nothing that a check
 relies on. ``scripts/release_record.py`` copies the hand-off set's cell
-listing into ``runs/`` under a header that names the run and commit, and
+listing into ``runs/`` under a header that names the run and commit (and the
+commit of the clean checkout, with ``--cloned``, where the build was brought
+to the release commit by a pull), and
 writes short excerpts of the hand-off timing reports (summary lines and the
 worst setup and hold path of each mode at each corner) and of the power
 report. It stops without writing when the listing does not end in a pass with

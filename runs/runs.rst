@@ -182,3 +182,43 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - 0
      - 0.336
      - :doc:`r15_release`
+   * - 16
+     - 6
+     - shorter clock tree and a keep-out on every layer: three tree attempts judged; global routing ended with 36 overflows
+     - +0.080 (tree stage)
+     - 0
+     - +0.048 (tree stage)
+     - 36
+     - not run
+     - not read
+     - :doc:`r16_tree_and_keepout`
+   * - 17
+     - 6
+     - keep-out on the layers along each edge, open at the pins: stopped in route repair (DRT-1231); openings merged along the stream buses
+     - +0.080 (global route)
+     - 0
+     - -0.027 (global route)
+     - 0
+     - not run
+     - not read
+     - :doc:`r17_keepout_and_pin_access`
+   * - 18
+     - 6
+     - keep-out over each whole edge, through sign-off: electrical fails on three SRAM data pins (0.62 ns)
+     - +0.240
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r19_release`
+   * - 19
+     - 6
+     - release 1.1: run 18 with the electrical repair's buffers halfway along long nets; ``signoff run --release``: SIGNOFF PASS, nothing open
+     - +0.243
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r19_release`
