@@ -28,7 +28,10 @@ checks and the hand-off set, the stages whose inputs had changed; the stages
 before kept their databases. The electrical rounds ended with no net over
 0.45 ns. ``signoff run --record`` on that build renewed ``signoff.csv``
 (commit 121c574), and the plain run, which still held the old file, failed on
-the record alone. A clean clone of 121c574 itself was not built.
+the record alone. Pulled to 121c574, ``make signoff`` in the same clone ran
+the plain sign-off again, every own check and the hand-off set, and passed
+(``SIGNOFF PASS kvtr_engine: 29 passed``, the lock not applying in a clone
+outside the project folder). A clean clone of 121c574 itself was not built.
 
 Release bars
 ------------

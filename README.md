@@ -15,8 +15,9 @@ This is **release 1.1, commit 121c574**. Run 19 built it: a clean clone of
 commit dd80c40 through the clock-trim stage, brought to 121c574 with
 `git pull`, after which `make signoff` redid the electrical repair, fill, GDS,
 sign-off, every own check and the hand-off set, since only their inputs had
-changed. On that build `signoff run --release` gives SIGNOFF PASS in both
-modes and at every corner with nothing open, and `signoff/pending` is empty.
+changed. At 121c574 `make signoff` passes on that build, sign-off and every
+own check, and `signoff run --release` gives SIGNOFF PASS in both modes and at
+every corner with nothing open (30 checks); `signoff/pending` is empty.
 Release 1.1 shortens the clock tree (mean insertion 4.52 ns at ss, from
 7.32 ns), closes with 0.25 ns of skew either way between the two clock ports,
 keeps every shape inside the outline with a 1 um wire keep-out, and hands off
