@@ -39,7 +39,7 @@ $(WORK)/stamp/srams.sha: scripts/sram_views.py
 $(WORK)/stamp/synth.sha: $(RTL_FILES) flow/synth.tcl
 $(WORK)/stamp/floorplan.sha: flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sdc/func.sdc
 $(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
-$(WORK)/stamp/cts.sha: flow/setup.tcl flow/cts.tcl flow/sdc/func.sdc
+$(WORK)/stamp/cts.sha: flow/setup.tcl flow/route_procs.tcl flow/cts.tcl flow/sdc/func.sdc
 $(WORK)/stamp/groute.sha: flow/setup.tcl flow/groute.tcl flow/sdc/func.sdc
 $(WORK)/stamp/droute.sha: flow/setup.tcl flow/droute.tcl
 $(WORK)/stamp/extract.sha: flow/setup.tcl flow/parasitics.tcl flow/extract.tcl

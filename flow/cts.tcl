@@ -795,9 +795,98 @@ for {set round 1} {$round <= 12} {incr round} {
   estimate_parasitics -placement
 }
 
+# Root gate enable
+# The root gate stands at the core's centre above the clk pin, and its enable is checked against
+# its own early clock, about 4 ns ahead of the registers that launch the enable. The placer saw
+# ideal clocks and put the last gates of the enable logic in the west, beside inputs with over
+# 4 ns of slack, so in run 19 the critical input from the output stream in the east ran about
+# 1.8 mm west and then 0.9 mm back east to the gate (setup +0.243 ns at the slow corner in
+# sign-off). Walking back from the gate along the worst path, each logic cell whose other inputs
+# have at least 1.5 ns more slack than that path moves to the gate, up to the first cell that
+# does not, and the repeaters on that stretch are taken out, so that repair_design buffers the
+# new wires along their new course.
+proc is_repeater {inst} {
+  regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc gather_enable_logic {gate_pin room} {
+  set path [lindex [find_timing_paths -to [get_pins $gate_pin] -path_delay max] 0]
+  set slack [get_property $path slack]
+  # Cells of the path with the input pin that the path uses, from its end back to its start
+  set cells {}
+  set input ""
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getMTerm]
+    } elseif {[$iterm isOutputSignal] && $input ne ""} {
+      set cells [linsert $cells 0 [list $inst $input]]
+      set input ""
+    }
+  }
+  set moved {}
+  set repeaters {}
+  set pending {}
+  foreach entry $cells {
+    lassign $entry inst input
+    if {[[$inst getMaster] isSequential]} {
+      break
+    }
+    if {[is_repeater $inst]} {
+      lappend pending $inst
+      continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getMTerm] eq $input || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slack_max] < $slack + $room} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      if {[llength $moved]} {
+        lappend repeaters {*}$pending
+      }
+      break
+    }
+    lappend repeaters {*}$pending
+    set pending {}
+    lappend moved $inst
+  }
+  list $slack $moved $repeaters
+}
+
+set root_gate [$block findInst u_root_gate.u_icg]
+lassign [gather_enable_logic u_root_gate.u_icg/GATE 1.5] enable_slack enable_cells enable_repeaters
+lassign [$root_gate getLocation] root_x root_y
+foreach inst $enable_cells {
+  lassign [$inst getLocation] x y
+  puts [format "root gate enable: %s (%s) moved from (%.0f, %.0f) um to the gate" [$inst getName] \
+    [[$inst getMaster] getName] [expr {$x / $micron}] [expr {$y / $micron}]]
+  $inst setLocation $root_x $root_y
+  $inst setPlacementStatus PLACED
+}
+# The netlist keeps its module hierarchy, so the resizer takes the repeaters out. Its command
+# strips every buffer in the design when given no name, hence the guard.
+set repeater_names [lmap inst $enable_repeaters {$inst getName}]
+if {[llength $repeater_names]} {
+  remove_buffers {*}$repeater_names
+}
+puts [format "root gate enable: worst path %.3f ns before, %d logic cells moved, %d repeaters taken out" \
+  $enable_slack [llength $enable_cells] [llength $enable_repeaters]]
+detailed_placement
+estimate_parasitics -placement
+
 # Data nets
 # Larger clock gates and the moved registers leave a few enable and scan-enable nets over the
-# slew and capacitance limits.
+# slew and capacitance limits, and the root gate's enable logic has new long wires.
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
