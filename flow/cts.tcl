@@ -25,9 +25,9 @@ foreach inst [$block getInsts] {
 # beside both survivor rows, drove one tree over both, and every other branch was padded up to
 # its late end. Such a gate is copied for each region, on the same enable and test enable.
 # The root gate keeps only the other gates and hands its own registers to copies by region
-# of at most 600 um, so that its net is the top of one tree. It stays where the placer put it,
-# beside the end of its enable logic, whose inputs come from both ends of the core. Moved to
-# the centre of its gates, it lost 1 ns of that path to wire.
+# of at most 600 um, so that its net is the top of one tree. It stays where placement holds
+# it, at the core's centre above the clk pin; the last gates of its enable logic join it below
+# (Root gate enable).
 proc is_clock_gate {inst} {
   string match "*dlclkp*" [[$inst getMaster] getName]
 }
