@@ -260,6 +260,36 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # buffer stands beside the driver, or halfway to the loads' centre where that is more than
 # 200 um away: in run 18 buffers beside their drivers left three long SRAM data nets at up
 # to 0.62 ns, since the wire stayed whole behind them.
+# A load is found by its pin, since an SRAM's origin is a corner up to 480 um from its pins. In
+# run 20, the first build with the enable move, the origin put the buffer of an SRAM data net on the far
+# side of the macro from its pin, and the wire ran round the macro at 0.60 ns (158 fF). A
+# halfway point inside a macro or its 12 um halo moves to the nearest side of the halo.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc beside_macros {x y} {
+  global block micron
+  set halo [expr {12 * $micron}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set sides [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+    }
+  }
+  list $x $y
+}
+
 foreach entry $unfixed {
   lassign $entry slew net driver
   set inst [$driver getInst]
@@ -272,13 +302,14 @@ foreach entry $unfixed {
   set load_x 0.0
   set load_y 0.0
   foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] lx ly
+    lassign [pin_centre $iterm] lx ly
     set load_x [expr {$load_x + $lx / double([llength $loads])}]
     set load_y [expr {$load_y + $ly / double([llength $loads])}]
   }
   if {[llength $loads] && abs($load_x - $x) + abs($load_y - $y) > 200 * $micron} {
-    set x [expr {round(($x + $load_x) / 2.0)}]
-    set y [expr {round(($y + $load_y) / 2.0)}]
+    lassign [beside_macros [expr {($x + $load_x) / 2.0}] [expr {($y + $load_y) / 2.0}]] x y
+    set x [expr {round($x)}]
+    set y [expr {round($y)}]
   }
   puts [format "%s (%s): %.3f ns, buffered" [$net getName] [[$inst getMaster] getName] $slew]
   add_buffer $net [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
