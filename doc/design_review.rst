@@ -168,7 +168,7 @@ Review of release 1.0
 
 Release 1.0 was read as the chip team that places eight copies of the block
 would read it. Each row gives release 1.0's figure, the change, and the
-figure of release 1.1 (run 19).
+figure of release 1.1 (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -192,16 +192,17 @@ figure of release 1.1 (run 19).
        0.35 ns of slew at ss by the tree stage itself, and nets named apart
        from their buffers. Three attempts were judged at the tree stage
        (``runs/r16_tree_and_keepout.rst``).
-     - sign-off's mean latency 4.52 ns at ss, 2.58 ns at tt and
-       1.70 ns at ff (run 19), with 130 delay cells and 177 hold buffers
-       at the tree stage, and 129 delay cells and 241 hold buffers in the
-       final netlist (release 1.0: 232 and 315). Clock network power
-       8.96 mW at full load and 1.42 mW idle, from 9.36 and 1.02 mW: idle
-       rose because the root gate's region copies sit on the always-on
-       tree. Setup at ss is +0.243 ns against release 1.0's +0.250 ns, on
-       the root gate's enable (``runs/r19_release.rst``), so that margin
-       stays open; hold +0.054 ns at ff, skew 0.413 ns, port registers
-       within 0.140 ns of their clock's mean.
+     - sign-off's mean latency 4.61 ns at ss, 2.63 ns at tt and
+       1.74 ns at ff (run 22), with 130 delay cells at the tree stage, and
+       128 delay cells and 222 hold buffers in the final netlist (release
+       1.0: 232 and 315; run 19: 129 and 241). Clock network power 8.98 mW
+       at full load and 1.43 mW idle, from 9.36 and 1.02 mW: idle rose
+       because the root gate's region copies sit on the always-on tree.
+       Setup at ss +0.675 ns (release 1.0: +0.250 ns), after the tree stage
+       moved the root gate's enable logic beside the gate
+       (``runs/r20_root_gate_enable.rst``; run 19 read +0.243 ns); hold
+       +0.061 ns at ff, skew 0.487 ns, port registers within 0.132 ns of
+       their clock's mean.
    * - I2
      - The paths between ``clk`` and ``cfg_clk`` had 0.103 ns and 0.123 ns
        of hold slack at ff, so the chip had to hold ``cfg_clk`` within that
@@ -211,10 +212,10 @@ figure of release 1.1 (run 19).
      - Both modes' constraints carry 0.25 ns of port skew each way between
        the clocks as inter-clock uncertainty, on top of each clock's own,
        and the flow repairs hold against it.
-     - sign-off at every corner in both modes (run 19). With 0.25 ns taken,
-       the paths between the clocks keep 0.100 ns (into ``cfg_clk``) and
-       0.068 ns (into ``clk``) of hold at ff, so the release supports
-       ``cfg_clk`` from 0.318 ns before to 0.350 ns after ``clk``
+     - sign-off at every corner in both modes (run 22). With 0.25 ns taken,
+       the paths between the clocks keep 0.078 ns (into ``cfg_clk``) and
+       0.105 ns (into ``clk``) of hold at ff, so the release supports
+       ``cfg_clk`` from 0.355 ns before to 0.328 ns after ``clk``
        (integration notes, *Clocks*).
    * - I3
      - The ``clk`` and ``cfg_clk`` pins reached 1.0 um below the outline in
@@ -227,8 +228,8 @@ figure of release 1.1 (run 19).
        along each edge. The abstract and floorplan checks fail on a shape
        outside the outline or a signal wire in the margin outside its pin's
        approach, and both fail on release 1.0's layout.
-     - ``make check-final`` and the abstract check on run 19: every pin on
-       the outline, 243 shapes within 1 um of the outline, all in their
+     - ``make check-final`` and the abstract check on run 22: every pin on
+       the outline, 223 shapes within 1 um of the outline, all in their
        pin's approach; the abstract and GDS inside the outline.
    * - I4
      - The hand-off SDC sourced the sign-off command's procedure file to
@@ -238,5 +239,5 @@ figure of release 1.1 (run 19).
      - ``make handoff`` writes the constraints of each mode at each corner
        with the mean arrival as a number, from ``scripts/handoff_sdc.tcl``,
        which checks the written file against the flow's port by port.
-     - six files in run 19's hand-off set, each checked: every port slack
+     - six files in run 22's hand-off set, each checked: every port slack
        moved by the reference register's offset to within 0.0001 ns

@@ -9,9 +9,9 @@ clocks, resets and test controls on the south. This page gives what the chip
 needs to place, supply, clock and time the copies, and the conditions under
 which an engine decodes correctly.
 
-The figures come from run 19, the release run of release 1.1 (commit
-121c574): a clean checkout of commit dd80c40 brought to the release commit,
-on which ``make signoff`` passed sign-off and built the hand-off set. They are read in three ways: from sign-off's own run of it
+The figures come from run 22, the release run of release 1.1 (commit
+2a2dbc1): a clean checkout of the release commit, on which ``make signoff``
+passed sign-off and built the hand-off set. They are read in three ways: from sign-off's own run of it
 (``build/signoff/kvtr_engine``, ``report.json``), from the hand-off set, and
 from the commands named beside them. ``python3 scripts/integration_figures.py``
 prints every figure here that a build holds. Each figure is given once, in a
@@ -25,8 +25,8 @@ file from the final database and its three extractions. ``SHA256SUMS`` in the
 same folder lists every file. The GDS is the one that sign-off judged (the
 same SHA-256 as in its ``report.json``). Nothing of the set is committed except
 the release run's cell listing and short excerpts of its timing and power
-reports, in ``runs/r19_release_cells.txt`` and
-``runs/r19_release_excerpts.txt`` (written by ``scripts/release_record.py``).
+reports, in ``runs/r22_release_cells.txt`` and
+``runs/r22_release_excerpts.txt`` (written by ``scripts/release_record.py``).
 
 .. list-table::
    :header-rows: 1
@@ -82,13 +82,13 @@ nearest the clock's mean arrival. The hand-off files state the same budgets
 as plain numbers. ``scripts/handoff_sdc.tcl`` measures each clock's mean
 arrival at the corner, adds it to each input budget and takes it off each
 output budget. At the slow corner, for example, the 5.3 ns input budget of
-the sample stream becomes 5.3 + 4.497 = 9.797 ns after the ``clk`` port's
+the sample stream becomes 5.3 + 4.521 = 9.821 ns after the ``clk`` port's
 edge. The script then times the written file in a second session and
 compares every port's slack with the flow's constraints. The two differ by
 the reference register's offset under the 5% derates (its late arrival in
 setup checks and its early one in hold checks, about 5% either side of the
 mean), and every port moved by exactly that offset, to within 0.0001 ns, in
-all six files of run 19. Each file's header names its database, extraction,
+all six files of run 22. Each file's header names its database, extraction,
 mode and corner and gives both means.
 
 Each Liberty model is written in an openroad session of its own, with only
@@ -150,7 +150,7 @@ The block's cells, wells and grid stay 9.9 um inside the outline. Its
 signal wires keep 1 um from the outline, except where a pin's own wire comes
 in: the routing layers that run along each edge are obstructed in a 1 um
 strip beside it, and the layers that cross it end there only at a pin. The
-floorplan check holds every routed shape to this. In run 19, 243 wire shapes
+floorplan check holds every routed shape to this. In run 22, 223 wire shapes
 lie within 1 um of the outline, every one on a pin's own net within 2 um of
 that pin along the edge (``make check-final``).
 
@@ -211,13 +211,13 @@ points where the chip feeds them.
    :header-rows: 1
 
    * - Rail
-     - Static drop (run 19, sign-off, tt)
+     - Static drop (run 22, sign-off, tt)
      - Worst at
    * - ``VPWR``
      - 0.229 mV (0.0127%)
      - ``u_sv3.u_mem``
    * - ``VGND``
-     - 0.232 mV (0.0129%)
+     - 0.234 mV (0.013%)
      - ``clkreach_217519``
 
 The specification allows 3% a rail, 54 mV at 1.8 V, shared between the
@@ -247,27 +247,27 @@ itself, as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
      - ``cfg_clk`` mean (ns)
      - ``cfg_clk`` model range (ns)
    * - ss 1.60 V 100 C
-     - 4.497
-     - 2.686 to 4.546
-     - 4.518
-     - 4.261 to 4.408
+     - 4.521
+     - 2.720 to 4.611
+     - 4.613
+     - 4.322 to 4.477
    * - tt 1.80 V 25 C
-     - 2.487
-     - 1.460 to 2.569
-     - 2.579
-     - 2.441 to 2.521
+     - 2.503
+     - 1.481 to 2.636
+     - 2.632
+     - 2.476 to 2.552
    * - ff 1.95 V -40 C
-     - 1.649
-     - 0.961 to 1.700
-     - 1.704
-     - 1.621 to 1.671
+     - 1.660
+     - 0.974 to 1.747
+     - 1.738
+     - 1.643 to 1.694
 
-Means are from sign-off's ``clock_arrival`` figures of run 19, ranges from the
+Means are from sign-off's ``clock_arrival`` figures of run 22, ranges from the
 rising-edge arcs of the three models. The lower end of the ``clk`` range is
 the SRAM clock pins, which stand on their own gates ahead of the register
 tree. A mean can exceed the model's upper end (``cfg_clk``), because the mean
 includes the ``clkbuf_8`` at the port and the model does not. Release 1.0's
-tree had a mean of 7.32 ns at ss; this one is 2.8 ns shorter, so the chip's
+tree had a mean of 7.32 ns at ss; this one is 2.7 ns shorter, so the chip's
 tree must track 2.9 ns between ss and ff instead of 4.5 ns.
 
 The chip's tree must allow for this latency. Each copy's clock pins are
@@ -282,7 +282,7 @@ The block closes with ``cfg_clk`` anywhere from 0.25 ns before to 0.25 ns
 after ``clk`` at its pins, at every corner and in both modes: the
 constraints give those paths 0.25 ns of uncertainty on top of each clock's
 own. What slack they keep beyond that, from the timing reports of the
-hand-off set (``make handoff``, run 19):
+hand-off set (``make handoff``, run 22):
 
 .. list-table::
    :header-rows: 1
@@ -291,14 +291,14 @@ hand-off set (``make handoff``, run 19):
      - ``clk`` to ``cfg_clk`` setup / hold (ns)
      - ``cfg_clk`` to ``clk`` setup / hold (ns)
    * - ss, ``func``
-     - 2.009 / 1.124
-     - 3.829 / 0.818
+     - 2.082 / 1.049
+     - 3.787 / 0.974
    * - tt, ``func``
-     - 4.116 / 0.372
-     - 4.794 / 0.284
+     - 4.153 / 0.327
+     - 4.762 / 0.365
    * - ff, ``func``
-     - 4.798 / 0.100
-     - 5.234 / 0.068
+     - 4.822 / 0.078
+     - 5.212 / 0.105
    * - ss, tt, ff, ``shift``
      - hold as in ``func``, setup over 15 ns
      - hold as in ``func``, setup over 17 ns
@@ -306,7 +306,7 @@ hand-off set (``make handoff``, run 19):
 A ``cfg_clk`` port that rises after ``clk`` takes its lag from the hold of the
 paths into ``cfg_clk``, and one that rises first takes its lead from the hold
 of the paths into ``clk``. The release therefore supports ``cfg_clk`` at each
-copy's pins up to 0.350 ns after and 0.318 ns before ``clk`` (0.25 ns plus
+copy's pins up to 0.328 ns after and 0.355 ns before ``clk`` (0.25 ns plus
 the hold slack at ff), each clock's own 50 ps of uncertainty kept. The chip
 divides ``cfg_clk`` through a flip-flop and its own tree, and must keep the
 two trees within that window at every corner.
@@ -374,58 +374,57 @@ captures it. "Hold" is the time after the edge until which an input must stay.
      - ss clock to output, max (ns)
      - ff clock to output, min (ns)
    * - ``smp_valid``, ``smp_data``, ``smp_first``, ``smp_last``
-     - -1.049 / 2.719
-     - -0.206 / 1.074
+     - -1.007 / 2.755
+     - -0.191 / 1.083
      -
      -
    * - ``smp_ready``
      -
      -
-     - 10.074
-     - 3.472
+     - 9.920
+     - 3.442
    * - ``dec_ready``
-     - -0.180 / 2.768
-     - 0.097 / 1.097
+     - -0.173 / 2.812
+     - 0.098 / 1.114
      -
      -
    * - ``dec_valid``, ``dec_data``, ``dec_first``, ``dec_last``
      -
      -
-     - 9.669
-     - 1.997
+     - 9.595
+     - 2.007
    * - AXI4-Lite inputs
-     - -2.073 / 3.279
-     - -0.539 / 1.281
+     - -1.256 / 3.362
+     - -0.214 / 1.324
      -
      -
    * - AXI4-Lite outputs
      -
      -
-     - 6.543
-     - 1.905
+     - 6.561
+     - 1.928
    * - ``scan_in``
-     - 0.848 / 3.272
-     - 0.570 / 1.262
+     - 0.932 / 3.139
+     - 0.600 / 1.231
      -
      -
    * - ``scan_out``
      -
      -
-     - 6.848
-     - 2.082
+     - 6.898
+     - 2.097
 
 Clock-to-output figures are interpolated at the load named above, over both
-output edges, from run 19's models. A negative "latest" means that the input
+output edges, from run 22's models. A negative "latest" means that the input
 must arrive that long before the clock pin rises. The hold arcs are long
 because they carry the insertion delay. For example, at ss ``smp_data`` must
-stay until 2.719 ns after the ``clk`` pin rises. A front end clocked 4.497 ns
+stay until 2.755 ns after the ``clk`` pin rises. A front end clocked 4.521 ns
 after that pin, as *Clocks* asks, changes its outputs well after that.
 
-The largest input capacitances in the slow model are 95.6 fF on
-``axi_araddr[3]``, 65.1 fF on ``axi_araddr[2]``, 64.6 fF on ``cfg_clk``,
-61.7 fF on ``clk``, 51.7 fF on ``scan_in[2]``, 51.1 fF on ``axi_wdata[0]``,
-32.9 fF on ``scan_en`` and 31.6 fF on ``test_mode``. Every other input is at
-most 26.8 fF.
+The largest input capacitances in the slow model are 90.3 fF on
+``axi_araddr[3]``, 71.8 fF on ``cfg_clk``, 68.7 fF on ``axi_araddr[2]``,
+60.8 fF on ``clk``, 33.3 fF on ``scan_en``, 32.3 fF on ``axi_wdata[5]`` and
+31.4 fF on ``test_mode``. Every other input is at most 26.7 fF.
 
 Resets
 ------
@@ -472,7 +471,7 @@ Test
 ``scan_en`` and ``test_mode`` must be held low in functional use. The block
 holds eight scan chains, chain n running from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 and 1 hold 240 flip-flops and chains 2 to 7 hold 239
-(``build/flow/reports/scan_chains.txt``, run 19).
+(``build/flow/reports/scan_chains.txt``, run 22).
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high and both resets
 high, and drives one clock of 25 MHz or slower into ``clk`` and ``cfg_clk``
@@ -497,20 +496,20 @@ every figure that includes a macro is an estimate.
      - One copy
      - Source
    * - full load, whole block (estimate)
-     - 54.04 mW, of it 15.40 mW in the macros
-     - run 19, sign-off
+     - 54.05 mW, of it 15.40 mW in the macros
+     - run 22, sign-off
    * - full load, standard cells
      - 38.03 mW
-     - ``make power``, run 19
+     - ``make power``, run 22
    * - idle, standard cells
-     - 1.521 mW, 4.00% of full load (limit 15%)
-     - ``make power``, run 19
+     - 1.528 mW, 4.02% of full load (limit 15%)
+     - ``make power``, run 22
    * - idle, whole block (estimate)
-     - 1.597 mW
-     - ``make power``, run 19
+     - 1.604 mW
+     - ``make power``, run 22
    * - clock network, full load / idle
-     - 8.963 / 1.423 mW
-     - ``make power``, run 19
+     - 8.983 / 1.431 mW
+     - ``make power``, run 22
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +530,7 @@ every figure that includes a macro is an estimate.
      - 0.364
      - 0.0095
 
-``make power`` here ran on run 19's ``final.v`` with its nominal extraction
+``make power`` here ran on run 22's ``final.v`` with its nominal extraction
 (``final.nom.spef``), and its report is ``kvtr_engine_power.txt`` in the
 hand-off set. The specification allows 4 mW a macro. The clock network is
 the timer's clock group: the tree's buffers, delay cells and clock gates with

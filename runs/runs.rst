@@ -214,7 +214,7 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - :doc:`r19_release`
    * - 19
      - 6
-     - release 1.1: run 18 with the electrical repair's buffers halfway along long nets; ``signoff run --release``: SIGNOFF PASS, nothing open
+     - first candidate of release 1.1 (superseded by run 22): run 18 with the electrical repair's buffers halfway along long nets; ``signoff run --release``: SIGNOFF PASS, nothing open
      - +0.243
      - 0
      - +0.054
@@ -222,3 +222,33 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - 0
      - 0.336
      - :doc:`r19_release`
+   * - 20
+     - 6
+     - root gate's enable logic beside the gate (build of 319e8bc from run 19's placement, and a clean clone of it, identical): electrical fails on one SRAM data pin (0.602 ns)
+     - +0.675
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r20_root_gate_enable`
+   * - 21
+     - 6
+     - run 20 with the electrical repair's buffers placed by their loads' pins and clear of the macros; ``signoff run --record``: SIGNOFF PASS, ``signoff.csv`` renewed
+     - +0.675
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r20_root_gate_enable`
+   * - 22
+     - 6
+     - release 1.1: clean clone of 2a2dbc1 through GDS and the hand-off set, identical to run 21; ``signoff run --release``: SIGNOFF PASS, nothing open
+     - +0.675
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.336
+     - :doc:`r22_release`

@@ -11,50 +11,50 @@ is a flat sky130 block (`sky130_fd_sc_hd` and the kit's SRAM macros) at
 
 ![Routed layout](runs/layout.png)
 
-This is **release 1.1, commit 121c574**. Run 19 built it: a clean clone of
-commit dd80c40 through the clock-trim stage, brought to 121c574 with
-`git pull`, after which `make signoff` redid the electrical repair, fill, GDS,
-sign-off, every own check and the hand-off set, since only their inputs had
-changed. At 121c574 `make signoff` passes on that build, sign-off and every
-own check, and `signoff run --release` gives SIGNOFF PASS in both modes and at
+This is **release 1.1, commit 2a2dbc1**. Run 22 built it: `make signoff`
+in a clean clone of 2a2dbc1 built the block from the RTL to GDS, passed the
+whole sign-off run and every own check and wrote the hand-off set, and
+`signoff run --release` on that build gives SIGNOFF PASS in both modes and at
 every corner with nothing open (30 checks); `signoff/pending` is empty.
-Release 1.1 shortens the clock tree (mean insertion 4.52 ns at ss, from
+Release 1.1 shortens the clock tree (mean insertion 4.61 ns at ss, from
 7.32 ns), closes with 0.25 ns of skew either way between the two clock ports,
 keeps every shape inside the outline with a 1 um wire keep-out, and hands off
-constraints that read without the sign-off command. Release 1.0 is commit
-05cd4e6 and stays buildable there. Every figure names the run that gave it;
-the records are in `runs/`, the release run's in `runs/r19_release.rst` with
-its cell listing (`runs/r19_release_cells.txt`) and report excerpts
-(`runs/r19_release_excerpts.txt`).
+constraints that read without the sign-off command. An earlier candidate,
+commit 121c574 (run 19), signed off with 7 ps less setup margin than release
+1.0 and was not built from a clean clone; it is superseded. Release 1.0 is
+commit 05cd4e6 and stays buildable there. Every figure names the run that
+gave it; the records are in `runs/`, the release run's in
+`runs/r22_release.rst` with its cell listing (`runs/r22_release_cells.txt`)
+and report excerpts (`runs/r22_release_excerpts.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.243 ns at ss (release 1.0: +0.250 ns), +3.181 ns at tt, +4.240 ns at ff, `func` | run 19, sign-off |
-| Configuration clock | 37.5 MHz, edge-aligned with `clk` | timed with `clk` as related clocks, with 0.25 ns of port skew either way on top of each clock's uncertainty | run 19, sign-off |
-| Hold | 50 ps uncertainty, every corner | +0.054 ns at ff, +0.154 ns at tt, +0.439 ns at ss, both modes | run 19, sign-off |
-| Shift mode | 25 MHz tester clock on both ports | setup +12.570 ns at ss; hold as in `func` | run 19, sign-off |
-| Clock insertion | (review finding I1) at most 5.0 ns mean at ss | 4.52 ns at ss, 2.58 ns at tt, 1.70 ns at ff (release 1.0: 7.32, 4.21, 2.79 ns) | run 19, sign-off |
+| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.675 ns at ss (release 1.0: +0.250 ns), +3.233 ns at tt, +4.266 ns at ff, `func` | run 22, sign-off |
+| Configuration clock | 37.5 MHz, edge-aligned with `clk` | timed with `clk` as related clocks, with 0.25 ns of port skew either way on top of each clock's uncertainty | run 22, sign-off |
+| Hold | 50 ps uncertainty, every corner | +0.061 ns at ff, +0.138 ns at tt, +0.422 ns at ss, both modes | run 22, sign-off |
+| Shift mode | 25 MHz tester clock on both ports | setup +13.246 ns at ss; hold as in `func` | run 22, sign-off |
+| Clock insertion | (review finding I1) at most 5.0 ns mean at ss | 4.61 ns at ss, 2.63 ns at tt, 1.74 ns at ff (release 1.0: 7.32, 4.21, 2.79 ns) | run 22, sign-off |
 | Throughput | at most 560 cycles a sector | 520 cycles | bench `test=workload` |
 | Phase offsets | 6 to 8, nearest to 37,000 instances | P = 6: 43,542 cells after synthesis | run 3 |
-| Instances | about 37,000 | 43,536 after synthesis in sign-off's count | run 19 |
-| Outline | 1.6:1, 45% starting utilization, die at most 4,184,000 um2 | 2,587.2 um x 1,617 um die (4,183,502 um2); 47.9% utilization routed (`make check-final`) | run 19 |
-| Boundary | (review finding I3) no shape outside the outline, signal wires 1 um inside it | every pin inside with its outer edge on the outline; 243 wire shapes within 1 um, all at their own pins (`make check-final`); abstract and GDS inside the outline | run 19 |
-| Flip-flops behind clock gates | at least 92% | 98.3% of 1,914 (`make gated-share-final`) | run 19 |
-| Cell list | no excluded instance | 0 of 351,794 instances outside the list, fill and taps included (`make listing-final`) | run 19 |
-| Clock skew | within 0.6 ns over both clocks | 0.413 ns at ss, 0.212 ns at ff (`make clock-skew-final`) | run 19 |
-| Port registers | within 0.2 ns of their clock's mean (review finding R5) | -0.140 ns at ss, +0.104 ns at ff (`make clock-skew-final`); sign-off's clocks check passes at 0.219 ns, on the core reset synchronizer (release 1.0: 0.182 ns) | run 19 |
-| Clock-pin slew | sign-off's 150 ps at tt | 135 ps at tt (release 1.0: 118 ps), none of 1,914 pins over | run 19, sign-off |
-| Slew and load | 0.5 ns, Liberty's load limits | no pin over either limit at any corner (sign-off's electrical check) | run 19, sign-off |
-| Scan | eight chains, lengths within one | 8 chains of 239 and 240; shift simulation passes (`make scan-shift`) | run 19 |
-| Reset | no control output unknown after reset | 11 control outputs known at every edge from the fourth after release, the first that can carry a transfer, on the RTL and the routed netlist (`make reset-x`) | run 19 |
-| Power at full load | | 54.0 mW (macros 15.4 mW against the 32 mW goal, an estimate), tt | run 19, sign-off |
-| Clock network power | (review finding I1) | 8.96 mW at full load, 1.42 mW idle (release 1.0: 9.36 and 1.02 mW) (`make power`) | run 19 |
-| Idle power | at most 15% of full load (standard cells) | 4.00% (1.52 of 38.0 mW) (`make power`) | run 19 |
-| SRAM power | at most 4 mW a macro (estimate) | 2.66 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 19 |
-| Static IR drop | within 3% per rail | 0.013% (0.23 mV) worst, fed over the met5 pins | run 19, sign-off |
-| DRC, LVS, antennas | clean | DRC clean, LVS clean, no antenna violation, no router violation | run 19, sign-off |
-| Gate simulation | the bench on both netlists | 24 of 24 runs pass, R1 to R4 included | run 19, sign-off |
-| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of lines and branches; 27 of 30 and 18 of 20 mutants caught | run 19, sign-off |
+| Instances | about 37,000 | 43,536 after synthesis in sign-off's count | run 22 |
+| Outline | 1.6:1, 45% starting utilization, die at most 4,184,000 um2 | 2,587.2 um x 1,617 um die (4,183,502 um2); 47.9% utilization routed (`make check-final`) | run 22 |
+| Boundary | (review finding I3) no shape outside the outline, signal wires 1 um inside it | every pin inside with its outer edge on the outline; 223 wire shapes within 1 um, all at their own pins (`make check-final`); abstract and GDS inside the outline | run 22 |
+| Flip-flops behind clock gates | at least 92% | 98.3% of 1,914 (`make gated-share-final`) | run 22 |
+| Cell list | no excluded instance | 0 of 351,749 instances outside the list, fill and taps included (`make listing-final`) | run 22 |
+| Clock skew | within 0.6 ns over both clocks | 0.487 ns at ss, 0.242 ns at ff (`make clock-skew-final`) | run 22 |
+| Port registers | within 0.2 ns of their clock's mean (review finding R5) | -0.132 ns at ss, +0.098 ns at ff (`make clock-skew-final`); sign-off's clocks check passes at 0.303 ns of its 0.5 ns, on the core reset synchronizer (release 1.0: 0.182 ns) | run 22 |
+| Clock-pin slew | sign-off's 150 ps at tt | 131 ps at tt (release 1.0: 118 ps), none of 1,914 pins over | run 22, sign-off |
+| Slew and load | 0.5 ns, Liberty's load limits | no pin over either limit at any corner; worst 0.431 ns at ss, `u_sv3` address (sign-off's electrical check) | run 22, sign-off |
+| Scan | eight chains, lengths within one | 8 chains of 239 and 240; shift simulation passes (`make scan-shift`) | run 22 |
+| Reset | no control output unknown after reset | 11 control outputs known at every edge from the fourth after release, the first that can carry a transfer, on the RTL and the routed netlist (`make reset-x`) | run 22 |
+| Power at full load | | 54.0 mW (macros 15.4 mW against the 32 mW goal, an estimate), tt | run 22, sign-off |
+| Clock network power | (review finding I1) | 8.98 mW at full load, 1.43 mW idle (release 1.0: 9.36 and 1.02 mW) (`make power`) | run 22 |
+| Idle power | at most 15% of full load (standard cells) | 4.02% (1.53 of 38.0 mW) (`make power`) | run 22 |
+| SRAM power | at most 4 mW a macro (estimate) | 2.66 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 22 |
+| Static IR drop | within 3% per rail | 0.013% (0.23 mV) worst, fed over the met5 pins | run 22, sign-off |
+| DRC, LVS, antennas | clean | DRC clean, LVS clean, no antenna violation, no router violation | run 22, sign-off |
+| Gate simulation | the bench on both netlists | 24 of 24 runs pass, R1 to R4 included | run 22, sign-off |
+| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of lines and branches; 27 of 30 and 18 of 20 mutants caught | run 22, sign-off |
 
 ## Using it
 
@@ -92,8 +92,8 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 The sign-off checks run beside the flow to placement, and the four checks of
 the placed database run side by side. A local run from a clean clone of
-commit dd80c40 with an empty HOME passed in 666 s (11.1 minutes) while two
-flow runs shared the machine; release 1.0's took 479 s (8.0 minutes) on an
+commit 2a2dbc1 with an empty HOME passed in 550 s (9.2 minutes) while a flow
+run shared the machine; release 1.0's took 479 s (8.0 minutes) on an
 idle machine and about 21 minutes on a loaded one, against the 20-minute aim.
 Synthesis and placement take most of the time, and their thread count is
 pinned. A whole `make signoff` took 86 minutes on 15 cores with nothing else
@@ -106,7 +106,7 @@ and cases; the full-size RTL, frozen; the testbench with twelve runs, now
 locked; constraints for both modes; the flow from synthesis through routing,
 three post-route stages that extract their parasitics as sign-off does, fill
 and GDS; the hand-off set; `make signoff`; releases 1.0 and 1.1. On the
-routed block of run 19 every sign-off check passes under the release bars,
+routed block of run 22 every sign-off check passes under the release bars,
 and every own check passes: utilization and outline with the boundary, cell
 listing, clock-gated share, clock skew and port registers, scan shift,
 four-state reset, idle and per-macro power. The review of release 1.0 (I1 to
@@ -115,27 +115,23 @@ listed below.
 
 What stays thin or open:
 
-- setup at ss is +0.243 ns, 7 ps short of release 1.0's +0.250 ns, on the
-  root clock gate's enable. The shorter tree gave that check 1.09 ns, since
-  the gate now sees its clock 3.98 ns before the registers instead of
-  5.07 ns, but the enable path grew by 0.78 ns. Its logic still ends beside
-  the west core while the gate stands at the centre, and the same enable
-  net now also feeds the region copies of the gate across the die
-  (`runs/r19_release.rst`);
-- the clock network draws 1.42 mW in idle against release 1.0's 1.02 mW.
+- the clock network draws 1.43 mW in idle against release 1.0's 1.02 mW.
   The root gate's registers hang on region copies of it, which sit on
   the always-on tree, so that tree now reaches across the die and runs in
-  idle. Idle power is 4.00% of full load against the 15% limit;
-- hold at ff is +0.054 ns;
-- the cross-clock paths hold 0.25 ns of port skew either way with 0.100 ns
-  (into `cfg_clk`) and 0.068 ns (into `clk`) to spare at ff;
+  idle. Idle power is 4.02% of full load against the 15% limit;
+- hold at ff is +0.061 ns;
+- the cross-clock paths hold 0.25 ns of port skew either way with 0.078 ns
+  (into `cfg_clk`) and 0.105 ns (into `clk`) to spare at ff;
+- sign-off's port skew is 0.303 ns of its 0.5 ns limit, on the core reset
+  synchronizer's second stage (release 1.0: 0.182 ns); the own check, which
+  counts the port registers of the data interfaces, reads -0.132 ns at ss;
+- the root gate's enable logic is moved beside the gate by the clock-tree
+  stage after placement (`runs/r20_root_gate_enable.rst`), since the placer
+  times ideal clocks and cannot see that the gate's check comes 4 ns early;
 - the post-route stages catch a cell left without pin access (DRT-1231, run
   17) by moving it and routing again; on run 17's database the second
   routing started from 21,911 violations and was not run to the end, so that
-  path is not shown to converge. Run 19 did not need it;
-- run 19 is a clean clone of dd80c40 brought to the release commit with
-  `git pull`, with `make signoff` redoing the stages whose inputs changed
-  (electrical repair onward). A clean clone of 121c574 itself was not built;
+  path is not shown to converge. Runs 19 to 22 did not need it;
 - the macro paths and macro power rest on the SRAMs' typical view only, so
   sign-off marks them as estimates;
 - a sector whose true start lies too far from the programmed `START` can
