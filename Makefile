@@ -82,7 +82,7 @@ $(SYNTH_NETLIST): $(WORK)/stamp/synth.sha $(WORK)/lib/dont_use.txt $(WORK)/sram/
 	@mkdir -p $(BUILD) $(WORK)/logs
 	LIB_SLOW=$(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib DONT_USE=$(WORK)/lib/dont_use.txt \
 	SRAM_LIBS="$(foreach sram,$(SRAMS),$(WORK)/sram/$(sram)_TT_1p8V_25C.lib)" RTL_FILES="$(RTL_FILES)" \
-	REPORTS=$(WORK)/reports PERIOD_PS=13333 RESET_SYNC_LIST=$(BUILD)/reset_sync.txt \
+	REPORTS=$(WORK)/reports PERIOD_PS=11111 RESET_SYNC_LIST=$(BUILD)/reset_sync.txt \
 	yosys -q -l $(WORK)/logs/1_synth.log -c flow/synth.tcl
 	awk '/=== design hierarchy ===/ {show = 1} show && /^ *[0-9]/ {print}' $(WORK)/reports/synth_units.txt
 

@@ -23,13 +23,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 13.333,
-      "target_ns": 13.333
+      "period_ns": 11.111,
+      "target_ns": 11.111
     },
     {
       "port": "cfg_clk",
-      "period_ns": 26.667,
-      "target_ns": 26.667
+      "period_ns": 22.222,
+      "target_ns": 22.222
     }
   ],
   "reset": {

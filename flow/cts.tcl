@@ -94,28 +94,6 @@ proc regions {members gap span} {
   return [list $members]
 }
 
-# A point in a macro or its halo moves to the nearest edge of the halo.
-proc clear_of_macros {x y} {
-  global block micron
-  set halo [expr {12 * $micron}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-  }
-  list $x $y
-}
-
 set gate_copies 0
 set moved_gates 0
 set clock_gates {}
@@ -456,6 +434,9 @@ foreach root [dict keys $long_trees] {
 }
 
 detailed_placement
+# The early gate clocks that the constraints give placement make way for the built tree.
+unset_clock_latency [get_pins *u_icg/CLK]
+unset_clock_latency [get_pins *u_icg/GCLK]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -3,9 +3,18 @@
 # Clocks
 # cfg_clk is divided from the core source and rises on every other clk edge, so both clocks
 # start at time zero and every path between them is timed. Its period is exactly twice the
-# core period (inside the 26.667 ns limit), or the timer finds no common period for the two.
-create_clock -name clk -period 13.333 [get_ports clk]
-create_clock -name cfg_clk -period 26.666 [get_ports cfg_clk]
+# core period, or the timer finds no common period for the two.
+# The core period is the 90 MHz grade's 11.111 ns; KVTR_CLK_PERIOD names another grade's (13.333 for
+# the 75 MHz product). Every budget below that follows the period is written from it.
+if {[info exists ::env(KVTR_CLK_PERIOD)]} {
+  set clk_period $::env(KVTR_CLK_PERIOD)
+} else {
+  set clk_period 11.111
+}
+set cfg_period [format %.3f [expr {2.0 * $clk_period}]]
+set half_clk [format %.3f [expr {0.5 * $clk_period}]]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 # The chip divides cfg_clk from the core source through a flip-flop and a tree of its own, so
@@ -18,6 +27,17 @@ set_clock_uncertainty -setup 0.65 -from [get_clocks cfg_clk] -to [get_clocks clk
 set_clock_uncertainty -hold 0.30 -from [get_clocks cfg_clk] -to [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+} else {
+  # Clock gates before the tree
+  # With ideal clocks a gate's enable would seem to have the whole cycle, but the tree clocks
+  # every gate ahead of its registers. In the tree of release 1.1 (run 22, slow corner) the
+  # registers sat 4.75 ns after the clk pin on average, the root gate 3.96 ns before them and
+  # the other gates 0.68 to 2.27 ns before them (median 0.95 ns). Placement and its repair
+  # therefore see the root gate's clock 3.9 ns early and every other gate's 1.0 ns early. Each
+  # gate's output goes back to no latency, so its registers stay level with the rest.
+  set_clock_latency -1.0 [get_pins *u_icg/CLK]
+  set_clock_latency -3.9 [get_pins u_root_gate.u_icg/CLK]
+  set_clock_latency 0.0 [get_pins *u_icg/GCLK]
 }
 
 # Mode
@@ -61,11 +81,11 @@ set_max_transition 0.5 [current_design]
 # Resets
 # rst_n and cfg_rst_n are asynchronous and enter their domains through two-stage synchronizers.
 # The bound keeps each within one cycle of its own clock, from which the handshake latency counts.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on the asynchronous core reset: the synchronizer samples it at any time.
 set_false_path -hold -from [get_ports rst_n]
 # As for rst_n, one cycle of the configuration clock.
-set_max_delay 26.666 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 # No hold check on the asynchronous configuration reset: the synchronizer samples it at any time.
 set_false_path -hold -from [get_ports cfg_rst_n]
 
@@ -98,15 +118,15 @@ set_output_delay {*}$config_clock -min 0.0 $axi_outputs
 
 # Test ports
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_clock -max 6.667 $test_inputs
+set_input_delay {*}$core_clock -max $half_clk $test_inputs
 set_input_delay {*}$core_clock -min 0.0 $test_inputs
-set_output_delay {*}$core_clock -max 6.667 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max $half_clk [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets, bounded by the exceptions above
 # The board's resets are asynchronous, so they count from the clock port's edge and not from the
 # registers' arrival, which would leave the bound less than a buffer's delay for the wire.
-set_input_delay -clock clk -max 6.667 [get_ports rst_n]
+set_input_delay -clock clk -max $half_clk [get_ports rst_n]
 set_input_delay -clock clk -min 0.0 [get_ports rst_n]
-set_input_delay -clock cfg_clk -max 13.333 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -max $clk_period [get_ports cfg_rst_n]
 set_input_delay -clock cfg_clk -min 0.0 [get_ports cfg_rst_n]
