@@ -1,7 +1,9 @@
 // Pipelined arg-min over the 2P path metrics, with the modulo compare.
 // Each level of the tree compares neighbours and keeps the right one only
 // when it is strictly less, so ties go to the lowest state index. The first
-// edge registers the winners of two levels (at most four), the second the result.
+// level, between the two states of each window position, arrives already
+// decided from the window order. The first edge registers the winners of the
+// second level (at most four), the second the result.
 module kvtr_best_state #(
   parameter int NUM_PHASES = 8,
   localparam int W = $clog2(2 * NUM_PHASES)
@@ -13,7 +15,7 @@ module kvtr_best_state #(
   input  logic                     in_valid,
   input  logic                     in_first,
   input  logic                     in_last,
-  input  logic [22*NUM_PHASES-1:0] in_path_metrics,
+  input  logic [12*NUM_PHASES-1:0] in_winners,
 
   output logic                     out_valid,
   output logic                     out_first,
@@ -80,17 +82,12 @@ module kvtr_best_state #(
     .gated_clk  (data_clk_8)
   );
 
-  // First two levels
+  // Second level
   // An odd entry at the end of a level passes through unchanged.
   always_comb begin
     for (int n = 0; n < HALF; n++) begin
-      if (2 * n + 1 < STATES && less_than(in_path_metrics[22*n+11 +: 11], in_path_metrics[22*n +: 11])) begin
-        metric_1[n] = in_path_metrics[22*n+11 +: 11];
-        index_1[n] = W'(2 * n + 1);
-      end else begin
-        metric_1[n] = in_path_metrics[22*n +: 11];
-        index_1[n] = W'(2 * n);
-      end
+      metric_1[n] = in_winners[12*n +: 11];
+      index_1[n] = W'(2 * n + int'(in_winners[12*n+11]));
     end
     for (int n = 0; n < QUARTER; n++) begin
       if (2 * n + 1 < HALF && less_than(metric_1[2*n+1], metric_1[2*n])) begin

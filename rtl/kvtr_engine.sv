@@ -54,6 +54,7 @@ module kvtr_engine #(
 
   // Resets
   logic core_handshake_enable;
+  logic core_handshake_next;
   logic core_rst_n;
   logic cfg_handshake_enable;
   logic cfg_logic_rst_n;
@@ -63,6 +64,7 @@ module kvtr_engine #(
     .reset_n_in      (rst_n),
     .test_mode       (test_mode),
     .handshake_enable(core_handshake_enable),
+    .handshake_next  (core_handshake_next),
     .rst_n           (core_rst_n)
   );
 
@@ -71,6 +73,7 @@ module kvtr_engine #(
     .reset_n_in      (cfg_rst_n),
     .test_mode       (test_mode),
     .handshake_enable(cfg_handshake_enable),
+    .handshake_next  (),
     .rst_n           (cfg_logic_rst_n)
   );
 
@@ -172,7 +175,7 @@ module kvtr_engine #(
     .clk             (clk),
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
-    .handshake_enable(core_handshake_enable),
+    .handshake_next  (core_handshake_next),
     .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
@@ -318,7 +321,7 @@ module kvtr_engine #(
   );
 
   // Best state (E6 to E8), searched in window order
-  logic [22*P-1:0] e6_ordered_metrics;
+  logic [12*P-1:0] e6_ordered_winners;
   logic            e8_valid;
   logic            e8_first;
   logic            e8_last;
@@ -331,7 +334,7 @@ module kvtr_engine #(
     .clk_core            (clk_core),
     .in_rotate           (e1_rotate),
     .in_path_metrics     (e6_path_metrics),
-    .ordered_path_metrics(e6_ordered_metrics),
+    .ordered_winners     (e6_ordered_winners),
     .ordered_best        (e8_position),
     .best_state          (e8_best)
   );
@@ -345,7 +348,7 @@ module kvtr_engine #(
     .in_valid       (e6_valid),
     .in_first       (e6_first),
     .in_last        (e6_last),
-    .in_path_metrics(e6_ordered_metrics),
+    .in_winners     (e6_ordered_winners),
     .out_valid      (e8_valid),
     .out_first      (e8_first),
     .out_last       (e8_last),
@@ -509,7 +512,7 @@ module kvtr_engine #(
   kvtr_out_stream u_out_stream (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
-    .handshake_enable(core_handshake_enable),
+    .handshake_next  (core_handshake_next),
     .scan_en         (scan_en),
     .slot_filled     (slot_filled),
     .out_started     (out_started),

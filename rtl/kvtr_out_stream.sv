@@ -5,7 +5,7 @@
 module kvtr_out_stream (
   input  logic        clk_core,
   input  logic        rst_n,
-  input  logic        handshake_enable,
+  input  logic        handshake_next,
   input  logic        scan_en,
 
   input  logic        slot_filled,
@@ -73,9 +73,13 @@ module kvtr_out_stream (
   logic [1:0]  count_after_pop;
   logic        buffer_clk;
 
-  assign dec_valid = handshake_enable & (count != 2'd0);
+  logic [1:0]  count_next;
+  logic        valid_q;
+
+  assign dec_valid = valid_q;
   assign pop = dec_valid & dec_ready;
   assign count_after_pop = count - {1'b0, pop};
+  assign count_next = count_after_pop + {1'b0, in_flight};
   assign arriving = {flight_first, flight_last, ro_read_data};
   assign dec_first = entry[0][33];
   assign dec_last = entry[0][32];
@@ -86,8 +90,19 @@ module kvtr_out_stream (
       count <= '0;
       emitted_event <= 1'b0;
     end else begin
-      count <= count_after_pop + {1'b0, in_flight};
+      count <= count_next;
       emitted_event <= pop & dec_last;
+    end
+  end
+
+  // Valid flip-flop
+  // It takes the handshake's next value, so it falls on the handshake's edge,
+  // and the buffer is empty whenever the logic leaves reset.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= handshake_next & (count_next != 2'd0);
     end
   end
 

@@ -4,6 +4,7 @@ module kvtr_reset_sync (
   input  logic reset_n_in,
   input  logic test_mode,
   output logic handshake_enable,
+  output logic handshake_next,
   output logic rst_n
 );
 
@@ -28,7 +29,10 @@ module kvtr_reset_sync (
   end
 
   // Test mode bypass
+  // Port handshakes that leave the block from their own flip-flops take the
+  // handshake register's next value, so they change on the same edges.
   assign handshake_enable = test_mode ? reset_n_in : handshake_q;
+  assign handshake_next = test_mode ? reset_n_in : stage2;
   assign rst_n = test_mode ? reset_n_in : logic_q;
 
 endmodule

@@ -10,7 +10,7 @@ module kvtr_sample_buffer #(
   input  logic        clk,
   input  logic        clk_core,
   input  logic        rst_n,
-  input  logic        handshake_enable,
+  input  logic        handshake_next,
   input  logic        scan_en,
 
   input  logic        smp_valid,
@@ -65,7 +65,6 @@ module kvtr_sample_buffer #(
 
   // Input front
   logic       input_half;
-  logic       blocked;
   logic [8:0] beat_count;
   logic [8:0] half_beats [2];
   logic       accept;
@@ -79,8 +78,9 @@ module kvtr_sample_buffer #(
   logic       g_half;
   logic       front_clk;
   logic       length_clk;
+  logic       ready_q;
 
-  assign smp_ready = handshake_enable & ~blocked;
+  assign smp_ready = ready_q;
   assign accept = smp_valid & smp_ready;
   assign in_sector = accept & (smp_first | sector_open);
   assign beat_index = smp_first ? 9'd0 : beat_count;
@@ -102,7 +102,6 @@ module kvtr_sample_buffer #(
     if (!rst_n) begin
       input_half <= 1'b0;
       half_full <= '0;
-      blocked <= 1'b0;
       sector_open <= 1'b0;
       beat_count <= '0;
       write_pending <= 1'b0;
@@ -113,7 +112,6 @@ module kvtr_sample_buffer #(
     end else begin
       input_half <= input_half_next;
       half_full <= half_full_next;
-      blocked <= half_full_next[input_half_next];
       if (in_sector) begin
         sector_open <= ~smp_last;
         beat_count <= beat_index[8] ? 9'd256 : beat_index + 9'd1;
@@ -124,6 +122,13 @@ module kvtr_sample_buffer #(
       long_event <= complete & beat_index[8];
       accepted_event <= complete;
     end
+  end
+
+  // Ready flip-flop
+  // It is not cleared with the logic, since on release both leave reset on
+  // the same edge. The handshake's next value holds it low through reset.
+  always_ff @(posedge clk) begin
+    ready_q <= handshake_next & ~half_full_next[input_half_next];
   end
 
   // Kept beat, written to its macro on the next edge

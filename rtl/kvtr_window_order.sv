@@ -1,9 +1,12 @@
 // Window order for the best-state search.
-// The path metrics of each symbol are presented to kvtr_best_state rotated so
-// that index 2n + b holds the state of window position n from the centre slot,
-// so its ties to the lowest index fall in window order. The winner comes back
-// as a window position, which the shift tracker uses as it is and the
-// traceback gets turned back into a state.
+// The best-state tree sees window position n of each symbol at index 2n + b,
+// counted from the centre slot, so that its ties to the lowest index fall in
+// window order. Both states of a phase share one window position, so their
+// compare is made on the metrics as they leave the ACS array, and only the
+// winner of each pair is rotated into window order, by a select that is
+// decoded a cycle ahead. The winner comes back as a window position, which
+// the shift tracker uses as it is and the traceback gets turned back into a
+// state.
 module kvtr_window_order #(
   parameter int NUM_PHASES = 8
 ) (
@@ -11,7 +14,7 @@ module kvtr_window_order #(
 
   input  logic [2:0]                      in_rotate,
   input  logic [22*NUM_PHASES-1:0]        in_path_metrics,
-  output logic [22*NUM_PHASES-1:0]        ordered_path_metrics,
+  output logic [12*NUM_PHASES-1:0]        ordered_winners,
 
   input  logic [$clog2(2*NUM_PHASES)-1:0] ordered_best,
   output logic [$clog2(2*NUM_PHASES)-1:0] best_state
@@ -40,20 +43,45 @@ module kvtr_window_order #(
     return (sum >= 4'(P)) ? 3'(sum - 4'(P)) : sum[2:0];
   endfunction
 
-  logic [2:0] offset_e6;
-  logic [2:0] offset_e8;
+  // Rotation select at E6, one-hot, decoded from stage 4 a cycle early
+  logic [P-1:0] select_e6;
+  logic [2:0]   offset_e8;
 
-  assign offset_e6 = add_mod(rotate_line[4], 3'(HALF));
+  always_ff @(posedge clk_core) begin
+    for (int a = 0; a < P; a++) begin
+      select_e6[a] <= (add_mod(rotate_line[3], 3'(HALF)) == 3'(a));
+    end
+  end
+
   assign offset_e8 = add_mod(rotate_line[6], 3'(HALF));
 
-  // Metrics in window order
+  // Modulo compare, bit 10 of x - y
+  function automatic logic less_than(input logic [10:0] x, input logic [10:0] y);
+    logic [10:0] difference;
+    difference = x - y;
+    return difference[10];
+  endfunction
+
+  // Pair winners by phase, state 2p + 1 only when strictly less
+  logic [11:0] pair_winner [P];
+
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      if (less_than(in_path_metrics[22*p+11 +: 11], in_path_metrics[22*p +: 11])) begin
+        pair_winner[p] = {1'b1, in_path_metrics[22*p+11 +: 11]};
+      end else begin
+        pair_winner[p] = {1'b0, in_path_metrics[22*p +: 11]};
+      end
+    end
+  end
+
+  // Winners in window order
   always_comb begin
     for (int n = 0; n < P; n++) begin
-      ordered_path_metrics[22*n +: 22] = '0;
+      ordered_winners[12*n +: 12] = '0;
       for (int a = 0; a < P; a++) begin
-        if (offset_e6 == 3'(a)) begin
-          ordered_path_metrics[22*n +: 22] = in_path_metrics[22*((n + a) % P) +: 22];
-        end
+        ordered_winners[12*n +: 12] = ordered_winners[12*n +: 12] |
+                                      ({12{select_e6[a]}} & pair_winner[(n + a) % P]);
       end
     end
   end
