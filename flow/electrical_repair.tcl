@@ -269,27 +269,6 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-proc beside_macros {x y} {
-  global block micron
-  set halo [expr {12 * $micron}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $halo}]
-    set right [expr {[$box xMax] + $halo}]
-    set bottom [expr {[$box yMin] - $halo}]
-    set top [expr {[$box yMax] + $halo}]
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      set sides [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-      lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
-    }
-  }
-  list $x $y
-}
-
 foreach entry $unfixed {
   lassign $entry slew net driver
   set inst [$driver getInst]
@@ -307,7 +286,7 @@ foreach entry $unfixed {
     set load_y [expr {$load_y + $ly / double([llength $loads])}]
   }
   if {[llength $loads] && abs($load_x - $x) + abs($load_y - $y) > 200 * $micron} {
-    lassign [beside_macros [expr {($x + $load_x) / 2.0}] [expr {($y + $load_y) / 2.0}]] x y
+    lassign [clear_of_macros [expr {($x + $load_x) / 2.0}] [expr {($y + $load_y) / 2.0}]] x y
     set x [expr {round($x)}]
     set y [expr {round($y)}]
   }

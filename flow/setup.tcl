@@ -76,6 +76,31 @@ proc check_supplies {} {
   check_power_grid -net VGND
 }
 
+# Macro keep-out
+# A point, in database units, inside a macro or its 12 um halo moves to the nearest side of
+# the halo. Placement, the clock trees and the electrical repair use it for the cells that they
+# place by hand.
+proc clear_of_macros {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {12 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set sides [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+    }
+  }
+  list $x $y
+}
+
 # Parasitics estimate and routing layers
 proc set_routing {} {
   global platform
