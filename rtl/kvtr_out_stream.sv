@@ -85,13 +85,21 @@ module kvtr_out_stream (
   assign dec_last = entry[0][32];
   assign dec_data = entry[0][31:0];
 
+  // Busy flag
+  // The flag gates the root clock, whose enable is checked some 4 ns ahead of the registers,
+  // so it is a register of its own that placement can put by the root gate, holding the value
+  // that reading, in_flight and count take on the same edge.
+  logic busy_q;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       emitted_event <= 1'b0;
+      busy_q <= 1'b0;
     end else begin
       count <= count_next;
       emitted_event <= pop & dec_last;
+      busy_q <= out_started | (reading & ~out_released) | issue | (count_next != 2'd0);
     end
   end
 
@@ -132,6 +140,6 @@ module kvtr_out_stream (
     end
   end
 
-  assign out_busy = reading | in_flight | (count != 2'd0);
+  assign out_busy = busy_q;
 
 endmodule
