@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
 # The root gate keeps only the other gates and hands its own registers to copies by region
 # of at most 600 um, so that its net is the top of one tree. It stays where placement holds
 # it, at the core's centre above the clk pin; the last gates of its enable logic join it below
-# (Root gate enable).
+# (Root gate enable). Its copies stand beside it and share its feed from the pin. In release
+# 1.1 they stood at their regions' centres on the always-on tree, which then crossed the die
+# and drew 1.43 mW with the core idle, against 1.02 mW in release 1.0.
 proc is_clock_gate {inst} {
   string match "*dlclkp*" [[$inst getMaster] getName]
 }
@@ -94,6 +96,8 @@ proc regions {members gap span} {
   return [list $members]
 }
 
+set root [$block findInst u_root_gate.u_icg]
+set root_copies {}
 set gate_copies 0
 set moved_gates 0
 set clock_gates {}
@@ -151,7 +155,12 @@ foreach gate [concat [lmap gate $clock_gates {expr {$gate in $upper ? [continue]
       $iterm disconnect
       $iterm connect $net
     }
-    lassign [clear_of_macros {*}[centre $group]] x y
+    if {$gate eq $root} {
+      lassign [$root getLocation] x y
+      lappend root_copies $copy
+    } else {
+      lassign [clear_of_macros {*}[centre $group]] x y
+    }
     $copy setLocation [expr {round($x)}] [expr {round($y)}]
     $copy setPlacementStatus PLACED
   }
@@ -228,8 +237,7 @@ foreach name {clk cfg_clk} {
 # Root gate from the pin
 # The builder hangs the root gate on a leaf of the clk port's own tree, which it centres on the
 # always-on registers, so the clock ran about 2.3 mm of wire to a gate 900 um from the pin. The
-# gate is fed from the pin instead, through repeaters at most 300 um apart.
-set root [$block findInst u_root_gate.u_icg]
+# gate and its copies are fed from the pin instead, through repeaters at most 300 um apart.
 set root_clock [$root findITerm CLK]
 set leaf [$root_clock getNet]
 $root_clock disconnect
@@ -258,7 +266,27 @@ for {set index 1} {$index <= $count} {incr index} {
   [$repeater findITerm X] connect $net
 }
 $root_clock connect $net
-puts [format "root gate: %.0f um from the clk pin, %d repeaters" $length $count]
+foreach copy $root_copies {
+  set copy_clock [$copy findITerm CLK]
+  set leaf [$copy_clock getNet]
+  $copy_clock disconnect
+  $copy_clock connect $net
+  # Buffers of the clk tree left driving nothing go, up to the first net with other loads
+  while {1} {
+    set leaf_loads [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set leaf_driver [net_driver $leaf]
+    if {[llength $leaf_loads] || $leaf_driver eq "" || [llength [$leaf getBTerms]]} {
+      break
+    }
+    set buffer [$leaf_driver getInst]
+    set empty $leaf
+    set leaf [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $empty
+  }
+}
+puts [format "root gate: %.0f um from the clk pin, %d repeaters, %d copies beside it" $length $count \
+  [llength $root_copies]]
 global_connect
 
 # Sink groups
