@@ -178,7 +178,16 @@ HANDOFF_FILES := $(foreach suffix,gds lef v pg.v $(foreach rc,$(EXTRACTIONS),$(r
   $(foreach name,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(name).lib) \
   $(foreach mode,$(MODES),$(foreach name,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(name).sdc)) \
   $(foreach mode,$(MODES),$(foreach name,$(VIEW_CORNERS),$(HANDOFF)/timing/$(mode)_$(name).rpt)) \
+  $(foreach name,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_75mhz_func_$(name).sdc $(HANDOFF)/timing/75mhz_func_$(name).rpt) \
   $(HANDOFF)/$(DESIGN)_power.txt $(HANDOFF)/$(DESIGN)_cells.txt
+
+# Grades
+# The plain files are the signed-off 90 MHz grade at func.sdc's own period, whatever the caller's
+# environment holds. The 75 MHz product is timed on the same database with func.sdc at 13.333 ns
+# and is not signed off apart. Shift mode runs at 25 MHz in both grades, so its files serve both,
+# and so do the Liberty models, which hold only the block's own arcs.
+SIGNED_OFF_GRADE := env -u KVTR_CLK_PERIOD
+GRADE_75MHZ := env KVTR_CLK_PERIOD=13.333
 
 handoff views: $(HANDOFF)/SHA256SUMS
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES) $(WORK)/reports/abstract_check.txt
@@ -202,7 +211,12 @@ $(HANDOFF)/$(DESIGN).%.spef: $(BUILD)/final.%.spef
 $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(FINAL_SPEFS) $(WORK)/stamp/handoff_sdc.sha
 	@mkdir -p $(HANDOFF) $(WORK)/logs
 	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
-	  $(OPENROAD) -log $(WORK)/logs/7_sdc_$*.log scripts/handoff_sdc.tcl
+	  $(SIGNED_OFF_GRADE) $(OPENROAD) -log $(WORK)/logs/7_sdc_$*.log scripts/handoff_sdc.tcl
+
+$(HANDOFF)/$(DESIGN)_75mhz_func_%.sdc: $(BUILD)/final.odb $(FINAL_SPEFS) $(WORK)/stamp/handoff_sdc.sha
+	@mkdir -p $(HANDOFF) $(WORK)/logs
+	VIEW_MODE=func VIEW_CORNER=$* \
+	  $(GRADE_75MHZ) $(OPENROAD) -log $(WORK)/logs/7_sdc_75mhz_func_$*.log scripts/handoff_sdc.tcl
 
 # Abstract and netlists, checked against the DEF and GDS
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(BUILD)/final.odb $(WORK)/stamp/abstract.sha
@@ -218,13 +232,19 @@ $(WORK)/reports/abstract_check.txt: $(HANDOFF)/$(DESIGN).lef $(BUILD)/final.def 
 # Liberty models, one corner a session
 $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(FINAL_SPEFS) $(WORK)/stamp/views.sha
 	@mkdir -p $(HANDOFF) $(WORK)/logs
-	VIEW_CORNER=$* $(OPENROAD) -log $(WORK)/logs/7_views_$*.log flow/views.tcl
+	VIEW_CORNER=$* $(SIGNED_OFF_GRADE) $(OPENROAD) -log $(WORK)/logs/7_views_$*.log flow/views.tcl
 
 # Worst setup and hold paths, one mode and corner a session
 $(HANDOFF)/timing/%.rpt: $(BUILD)/final.odb $(FINAL_SPEFS) $(WORK)/stamp/paths.sha
 	@mkdir -p $(HANDOFF)/timing $(WORK)/logs
 	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
-	  $(OPENROAD) -log $(WORK)/logs/7_paths_$*.log flow/paths.tcl
+	  $(SIGNED_OFF_GRADE) $(OPENROAD) -log $(WORK)/logs/7_paths_$*.log flow/paths.tcl
+	grep -H "slack" $@ | head -4
+
+$(HANDOFF)/timing/75mhz_func_%.rpt: $(BUILD)/final.odb $(FINAL_SPEFS) $(WORK)/stamp/paths.sha
+	@mkdir -p $(HANDOFF)/timing $(WORK)/logs
+	VIEW_MODE=func VIEW_CORNER=$* \
+	  $(GRADE_75MHZ) $(OPENROAD) -log $(WORK)/logs/7_paths_75mhz_func_$*.log flow/paths.tcl
 	grep -H "slack" $@ | head -4
 
 # Power from the workload run on the final netlist

@@ -486,11 +486,15 @@ from a reference register becomes a delay on ``clk`` or ``cfg_clk`` from the
 clock port, with the mean added to an input's budget and taken off an
 output's. At the slow corner, for example, the 5.3 ns input budget of the
 sample stream becomes 12.451 ns and the 6.7 ns output budget of the decision
-stream becomes -0.451 ns. The header names the database, extraction, mode and
-corner and gives both means. Port lists held in variables or filters are
-written out as plain port lists, ``set_propagated_clock`` stands without its condition,
-and every other line is copied. A line of the flow's file that the script does
-not know stops it before anything is written.
+stream becomes -0.451 ns. The header names the database, extraction, mode,
+corner and clock periods and gives both means. Port lists held in variables or
+filters are written out as plain port lists, and the values that the flow's
+file works out (the periods, the reset bounds and the test ports' half-period
+budget) are written as the numbers that the timer took from it.
+``set_propagated_clock`` stands without its condition, the latencies for ideal
+clocks before the tree are left out, and every other line is copied. A line of
+the flow's file that the script does not know stops it before anything is
+written.
 
 The same run then checks the written file. It takes the worst setup and hold
 slack at every input and output port under the flow's constraints, times the
@@ -539,12 +543,23 @@ its expected offset to within 0.0001 ns (356 slacks in ``func`` and 354 in
 The hand-off files therefore give the inputs 0.13 to 0.37 ns more setup and
 hold slack than sign-off, and the outputs as much less. ``make handoff`` runs
 the script for both modes at each corner, and a run takes about 45 seconds.
-By hand, with ``DESIGN``, ``BUILD`` and ``WORK`` set as the Makefile sets
-them:
+
+The 75 MHz grade is not signed off on its own database. It is timed on the
+90 MHz one, so ``make handoff`` runs the script a second time for ``func`` at
+each corner with ``KVTR_CLK_PERIOD=13.333``, which ``func.sdc`` takes as its
+core period. The script checks that ``clk`` is timed at that period and writes
+``kvtr_engine_75mhz_func_CORNER.sdc``, and ``flow/paths.tcl`` writes
+``timing/75mhz_func_CORNER.rpt`` in the same way. Scan shift runs at 25 MHz in
+both grades, so its files serve both, and the script stops when a period is
+asked of ``shift.sdc``. On release 1.1's database, which was built at 75 MHz,
+the 75 MHz files agree line for line with that release's hand-off constraints,
+apart from the comments. By hand, with ``DESIGN``, ``BUILD`` and ``WORK`` set
+as the Makefile sets them:
 
 .. code-block:: text
 
    VIEW_MODE=func VIEW_CORNER=slow openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl
+   KVTR_CLK_PERIOD=13.333 VIEW_MODE=func VIEW_CORNER=slow openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl
 
 Seen to fail
 ------------
@@ -656,3 +671,22 @@ committed, to see it fail:
      - a copy of ``flow/sdc/func.sdc`` with a ``set_clock_latency`` line
        added
      - fails: unparsed line, nothing written
+   * - ``handoff_sdc.tcl``
+     - release 1.1's database at 75 MHz, the ``func`` file at the slow corner
+       with the decision stream's setup output delay 0.1 ns higher (2.279 ns)
+     - fails: 35 of 356 port slacks off by more than 0.010 ns, worst
+       -0.100 ns
+   * - ``handoff_sdc.tcl``
+     - the same check given the 90 MHz file
+     - fails: 179 of 356 port slacks off, worst -4.444 ns
+   * - ``handoff_sdc.tcl``
+     - ``KVTR_CLK_PERIOD=13.333`` in ``shift`` mode
+     - fails: ``shift.sdc`` times ``clk`` at 40.000 ns
+   * - ``handoff_sdc.tcl``
+     - a copy of ``flow/sdc/func.sdc`` with a port delay among the latencies
+       for ideal clocks
+     - fails: unexpected line for ideal clocks, nothing written
+   * - ``handoff_sdc.tcl``
+     - a copy of ``flow/sdc/func.sdc`` with a command under the period's
+       condition
+     - fails: only values may be set there, nothing written

@@ -23,9 +23,19 @@ read_sdc flow/sdc/$mode.sdc
 # parasitics are read again.
 read_spef $spef
 
+# Another grade's period, which func.sdc takes from KVTR_CLK_PERIOD, goes into the file names.
+set clk_period [format %.3f [get_property [get_clocks clk] period]]
+set name ${mode}_$corner
+if {[info exists ::env(KVTR_CLK_PERIOD)]} {
+  if {abs($clk_period - $::env(KVTR_CLK_PERIOD)) > 0.0005} {
+    error "flow/sdc/$mode.sdc times clk at $clk_period ns, not at KVTR_CLK_PERIOD $::env(KVTR_CLK_PERIOD) ns"
+  }
+  set name [format %.0fmhz_%s [expr {1000.0 / $clk_period}] $name]
+}
+
 set timing $build/handoff/timing
 file mkdir $timing
-write_sdc -no_timestamp $timing/${mode}_$corner.sdc
+write_sdc -no_timestamp $timing/$name.sdc
 
 # Summary
 proc worst_slack {side args} {
@@ -35,9 +45,9 @@ proc worst_slack {side args} {
   }
   return [format "%.3f ns" [tcl::mathfunc::min {*}$slacks]]
 }
-set report $timing/${mode}_$corner.rpt
+set report $timing/$name.rpt
 set channel [open $report w]
-puts $channel "kvtr_engine, mode $mode, corner $corner"
+puts $channel "kvtr_engine, mode $mode, corner $corner, clk period $clk_period ns"
 puts $channel "library [file tail $library], parasitics [file tail $spef], constraints flow/sdc/$mode.sdc"
 puts $channel ""
 puts $channel "worst setup slack [worst_slack max]"
