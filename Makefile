@@ -247,9 +247,11 @@ $(HANDOFF)/timing/75mhz_func_%.rpt: $(BUILD)/final.odb $(FINAL_SPEFS) $(WORK)/st
 	  $(GRADE_75MHZ) $(OPENROAD) -log $(WORK)/logs/7_paths_75mhz_func_$*.log flow/paths.tcl
 	grep -H "slack" $@ | head -4
 
-# Power from the workload run on the final netlist
+# Power from the workload run on the final netlist, at the signed-off grade's clock
+CLK_PERIOD := $(shell python3 -c 'import json; print("%.3f" % json.load(open("design.json"))["clocks"][0]["period_ns"])')
 $(HANDOFF)/$(DESIGN)_power.txt: $(WORK)/power/power.txt
 	@grep -qx "netlist $(BUILD)/final.v" $< || { echo "$<: not a run on $(BUILD)/final.v"; exit 1; }
+	@grep -qx "clk period $(CLK_PERIOD) ns" $< || { echo "$<: not a run at the $(CLK_PERIOD) ns clock"; exit 1; }
 	@grep -q "^POWER PASS" $< || { echo "$<: no passing power run"; exit 1; }
 	cp $< $@
 

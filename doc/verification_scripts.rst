@@ -329,7 +329,12 @@ Running the script
    python3 scripts/power.py --netlist build/kvtr_engine/final.v --spef build/kvtr_engine/final.nom.spef --out build/flow/power
 
 ``make power`` keeps the printed report in ``build/flow/power/power.txt``,
-which the hand-off set takes. Since the final stage writes one extraction per
+which the hand-off set takes. The workload runs at the core period of the
+first clock in ``design.json``, the signed-off grade's, unless ``--period``
+names another, and the power analysis reads ``func.sdc`` at the same period.
+With ``--reuse`` the script stops when the kept simulation ran at another
+period, and the hand-off set takes the report only from a run at the
+signed-off period. Since the final stage writes one extraction per
 corner, the target reads the nominal one (``final.nom.spef``), the same
 extraction as sign-off's typical corner. The figures above are from the
 single nominal ``final.spef`` that the final stage wrote before.
@@ -690,3 +695,10 @@ committed, to see it fail:
      - a copy of ``flow/sdc/func.sdc`` with a command under the period's
        condition
      - fails: only values may be set there, nothing written
+   * - ``power.py``
+     - ``--reuse`` of a workload run at 13.333 ns, with the period from
+       ``design.json``
+     - fails: the workload run is not at the 11.111 ns clock
+   * - ``Makefile``, hand-off power report
+     - a passing power report of a run at 13.333 ns
+     - fails: not a run at the 11.111 ns clock

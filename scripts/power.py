@@ -23,6 +23,16 @@ def fail(message):
     sys.exit(1)
 
 
+def design_period():
+    """The core clock period (ns) of the signed-off grade, design.json's first clock."""
+    path = ROOT / "design.json"
+    try:
+        period = float(json.loads(path.read_text())["clocks"][0]["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        fail(f"{path} gives no core clock period: {error}")
+    return period
+
+
 # Liberty reading
 
 def cell_texts(path, names):
@@ -293,17 +303,21 @@ def simulate(args, models, out):
                "-MAKEFLAGS", "OPT_FAST=-O0", str(models), str(args.netlist)] + [str(ROOT / file) for file in BENCH]
     run_logged(command, out / "build.log", "Verilator build")
     vcd = out / "workload.vcd"
-    command = [str(build / "power_sim"), "+test=workload", f"+period_ns={args.period}", f"+vcd={vcd}"]
+    command = [str(build / "power_sim"), "+test=workload", f"+period_ns={args.period:.3f}", f"+vcd={vcd}"]
     run_logged(command, out / "sim.log", "netlist simulation", cwd=ROOT)
-    return vcd, bench_windows(out / "sim.log")
+    return vcd, bench_windows(out / "sim.log", args.period)
 
 
-def bench_windows(log):
+def bench_windows(log, period):
     """The full-load and idle window times (ns) that a passing workload run printed."""
     text = log.read_text() if log.exists() else ""
     verdicts = re.findall(r"^BENCH (PASS|FAIL)", text, flags=re.M)
     if "FAIL" in verdicts or verdicts != ["PASS"]:
         fail(f"the workload run on the netlist did not pass, see {log}")
+    # A reused run may come from another grade.
+    simulated = re.findall(r"^test workload, .*clk period ([\d.]+) ns$", text, flags=re.M)
+    if len(simulated) != 1 or abs(float(simulated[0]) - period) > 0.0005:
+        fail(f"the workload run in {log} is not at the {period:.3f} ns clock")
     figures = dict(re.findall(r"^FIGURE (\w+) (-?\d+)$", text, flags=re.M))
     names = ("workload_start_ns", "workload_end_ns", "idle_end_ns")
     missing = [name for name in names if name not in figures]
@@ -393,6 +407,7 @@ def power(args, windows, out):
     env = dict(os.environ, POWER_NETLIST=str(args.netlist), POWER_SPEF=str(args.spef or ""),
                POWER_LIBERTY=" ".join(str(path) for path in [args.liberty] + args.sram_liberty),
                POWER_LEF=" ".join(str(path) for path in args.lef), POWER_SDC=str(ROOT / "flow/sdc/func.sdc"),
+               KVTR_CLK_PERIOD=f"{args.period:.3f}",
                POWER_SCOPE=args.scope, POWER_OUT=str(reports),
                POWER_WINDOWS=" ".join(f"{name} {path}" for name, path in windows))
     run_logged(["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
@@ -453,13 +468,18 @@ def main():
                                  pdk_root / "sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"]
                         + sorted((ROOT / "build/flow/sram").glob("*.lef")))
     parser.add_argument("--scope", default="kvtr_power_top/bench/dut", help="the engine's scope in the VCD")
-    parser.add_argument("--period", default="13.333", help="core clock period (ns)")
+    parser.add_argument("--period", type=float, help="core clock period (ns), design.json's by default")
     parser.add_argument("--windows", type=int, nargs=3, metavar=("START", "END", "IDLE_END"),
                         help="window times (ns) in place of the run's own")
     parser.add_argument("--reuse", action="store_true", help="reuse the passing simulation already in --out")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
+    if args.period is None:
+        args.period = design_period()
+    if not args.period > 0:
+        fail(f"clock period {args.period} ns")
     print(f"netlist {args.netlist}")
+    print(f"clk period {args.period:.3f} ns")
     args.netlist = args.netlist.resolve()
     args.out = args.out.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -472,7 +492,7 @@ def main():
     # Gate-level workload run
     if args.reuse:
         vcd = args.out / "workload.vcd"
-        times = bench_windows(args.out / "sim.log")
+        times = bench_windows(args.out / "sim.log", args.period)
     else:
         models = write_models(args.netlist, args.liberty, pdk_root, args.out)
         vcd, times = simulate(args, models, args.out)
