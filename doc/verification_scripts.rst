@@ -473,7 +473,9 @@ one in the set's ``SHA256SUMS``, or when a report or one of its sections is
 missing. ``scripts/integration_figures.py`` prints every figure that the
 integration notes give, from the three Liberty models, the timing and power
 reports, the abstract check, the scan chain report and sign-off's
-``report.json``, and stops on a missing file, section or figure.
+``report.json``, and stops on a missing file, section or figure. Its timing
+figures cover both grades, 90 MHz in both modes and 75 MHz in ``func``, and it
+stops when a report's clock period is not its grade's.
 
 Hand-off constraints
 --------------------
@@ -702,3 +704,7 @@ committed, to see it fail:
    * - ``Makefile``, hand-off power report
      - a passing power report of a run at 13.333 ns
      - fails: not a run at the 11.111 ns clock
+   * - ``integration_figures.py``
+     - the 90 MHz ``timing/func_slow.rpt`` in place of
+       ``timing/75mhz_func_slow.rpt``
+     - fails: clk period 11.111 ns is not the 75 MHz grade's

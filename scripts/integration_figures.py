@@ -10,6 +10,9 @@ from pathlib import Path
 
 DESIGN = "kvtr_engine"
 CORNERS = (("slow", "ss 1.60 V 100 C"), ("typical", "tt 1.80 V 25 C"), ("fast", "ff 1.95 V -40 C"))
+# Grades: frequency (MHz), prefix of the hand-off timing reports and the modes they cover. The 75 MHz
+# grade is timed on the signed-off database, and its shift mode is the 90 MHz grade's.
+GRADES = ((90, "", ("func", "shift")), (75, "75mhz_", ("func",)))
 # Port groups as the notes list them: name, pattern, direction, load on each output (pF)
 GROUPS = (
     ("smp_valid, smp_data, smp_first, smp_last", r"smp_(valid|data\[\d+\]|first|last)", "input", None),
@@ -216,15 +219,24 @@ def clock_section(libs, report):
 
 
 def between_clocks(handoff):
-    print("== slack between the clocks (hand-off timing reports)")
-    for mode in ("func", "shift"):
-        for corner, label in CORNERS:
-            path = Path(handoff) / "timing" / f"{mode}_{corner}.rpt"
-            lines = [line for line in read(path).split("\n") if re.match(r"(clk to cfg_clk|cfg_clk to clk):", line)]
-            if len(lines) != 2:
-                fail(f"{path}: no slack lines between the clocks")
-            worst = [line for line in read(path).split("\n") if line.startswith("worst ")]
-            print(f"  {mode:5s} {label:16s} " + " | ".join(lines + worst))
+    print("== worst slack and slack between the clocks, each grade (hand-off timing reports)")
+    for megahertz, prefix, modes in GRADES:
+        for mode in modes:
+            for corner, label in CORNERS:
+                path = Path(handoff) / "timing" / f"{prefix}{mode}_{corner}.rpt"
+                text = read(path)
+                period = re.match(rf"{DESIGN}, mode {mode}, corner {corner}, clk period ([\d.]+) ns\n", text)
+                if not period:
+                    fail(f"{path}: no clk period on the first line")
+                if mode == "func" and round(1000.0 / float(period.group(1))) != megahertz:
+                    fail(f"{path}: clk period {period.group(1)} ns is not the {megahertz} MHz grade's")
+                lines = [line for line in text.split("\n") if re.match(r"(clk to cfg_clk|cfg_clk to clk):", line)]
+                if len(lines) != 2:
+                    fail(f"{path}: no slack lines between the clocks")
+                worst = [line for line in text.split("\n") if line.startswith("worst ")]
+                if len(worst) != 2:
+                    fail(f"{path}: no worst setup and hold slack")
+                print(f"  {megahertz} MHz {mode:5s} {label:16s} clk {period.group(1)} ns | " + " | ".join(worst + lines))
 
 
 def ports_section(libs):
