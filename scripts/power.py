@@ -2,6 +2,7 @@
 """Idle against full-load standard-cell power, and each SRAM macro's power, from the netlist's workload run."""
 
 import argparse
+import collections
 import json
 import os
 import re
@@ -415,10 +416,11 @@ def power(args, windows, out):
     results = {}
     for window, _ in windows:
         results[window] = {}
-        for part in ("groups", "macros"):
+        for part in ("groups", "macros", "clock_cells"):
             path = reports / f"{window}_{part}.json"
             try:
-                results[window][part] = json.loads(path.read_text())
+                # The timer escapes brackets in instance names, which JSON does not allow.
+                results[window][part] = json.loads(path.read_text().replace("\\[", "[").replace("\\]", "]"))
             except (OSError, json.JSONDecodeError) as error:
                 fail(f"cannot read {path}: {error}")
         path = reports / f"{window}_annotation.txt"
@@ -431,6 +433,16 @@ def power(args, windows, out):
         if "unannotated" not in counts:
             fail(f"{path} has no count of unannotated pins")
         results[window]["annotation"] = counts
+    levels = {}
+    path = reports / "clock_levels.txt"
+    for line in (path.read_text() if path.exists() else "").splitlines():
+        match = re.fullmatch(r"(\S+) (-?\d+)", line)
+        if not match:
+            fail(f"unparsed line in {path}: '{line}'")
+        levels[match.group(1)] = int(match.group(2))
+    if not levels:
+        fail(f"{path} lists no clock cell")
+    results["clock levels"] = levels
     if args.spef:
         text = (reports / "parasitics.txt").read_text() if (reports / "parasitics.txt").exists() else ""
         pattern = r"^Found (\d+) (?:partially )?unannotated drivers\.$"
@@ -545,6 +557,25 @@ def main():
         except (KeyError, TypeError):
             fail(f"the {window} power report has no clock group")
     print(f"clock network (mW): full load {clock['full']:.4f}, idle {clock['idle']:.4f}")
+
+    # Clock network by level
+    # The clock cells' own power, their output nets' switching included, by the number of clock
+    # gates above them; it must add up to the timer's clock group.
+    by_level = {window: collections.Counter() for window in ("full", "idle")}
+    for window in ("full", "idle"):
+        try:
+            for entry in results[window]["clock_cells"]:
+                by_level[window][results["clock levels"][entry["name"]]] += entry["total"] * 1e3
+        except (KeyError, TypeError) as error:
+            fail(f"the {window} clock cell report lacks {error}")
+        total = sum(by_level[window].values())
+        if abs(total - clock[window]) > 0.02 * clock[window]:
+            fail(f"the clock cells by level add up to {total:.4f} mW, the clock group to {clock[window]:.4f} mW")
+    names = {0: "always-on (no gate above)", 1: "below one gate", 2: "below two gates"}
+    print(f"{'clock network by level (mW)':<32}{'full load':>10}{'idle':>10}")
+    for level in sorted(set(by_level["full"]) | set(by_level["idle"])):
+        label = names.get(level, f"below {level} gates")
+        print(f"{label:<32}{by_level['full'][level]:>10.4f}{by_level['idle'][level]:>10.4f}")
 
     # SRAM macros
     try:
