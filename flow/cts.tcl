@@ -180,9 +180,17 @@ detailed_placement
 # buffers ahead of the always-on registers and left them about 1 ns behind the gated ones, so
 # it is off and the branches are balanced below. Each SRAM clock pin is the only load of its own port gate, so the macros
 # already hang on the register tree through their gates.
+# The builder moves each clock gate to the centre of its sinks, so the root gate and its copies
+# are held where they stand while it runs.
+foreach gate [concat $root $root_copies] {
+  $gate setPlacementStatus FIRM
+}
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay
+foreach gate [concat $root $root_copies] {
+  $gate setPlacementStatus PLACED
+}
 
 # SRAM clock pins
 # The builder leaves a net with one sink as it is, so each macro's gate drove its clock pin
@@ -739,6 +747,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         lassign [[$iterm getInst] getLocation] x y
         lappend members [list $pin $x $y]
       }
+    }
+    # A fix upstream in this pass can already have brought every sink under the limit.
+    if {![llength $members]} {
+      continue
     }
     foreach group [sink_groups $members 150] {
       lassign [centre $group] x y
