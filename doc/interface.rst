@@ -20,12 +20,12 @@ Ports
      - in
      - 1
      -
-     - core clock, 75 MHz
+     - core clock, 90 MHz (75 MHz in the 75 MHz product)
    * - ``cfg_clk``
      - in
      - 1
      -
-     - configuration clock, 37.5 MHz, rising edges on every other ``clk`` rising edge
+     - configuration clock, half of ``clk`` (45 MHz), rising edges on every other ``clk`` rising edge
    * - ``rst_n``
      - in
      - 1

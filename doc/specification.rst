@@ -6,8 +6,9 @@ the tape drive controller. The controller carries eight of them, one for each
 pair of tracks of the 16-track head. Each engine takes buffered sectors of 512
 symbols, sampled asynchronously at up to 1.2 samples per symbol, and finds the
 maximum-likelihood path over the data bit and the sample phase together. It is
-built in sky130 (``sky130_fd_sc_hd`` and the kit's SRAM macros) at 75 MHz as
-one flat hardened block, on the restricted cell list described below.
+built in sky130 (``sky130_fd_sc_hd`` and the kit's SRAM macros) at 90 MHz as
+one flat hardened block, on the restricted cell list described below. The
+same block serves the 75 MHz product.
 
 The ports, registers and stream formats are specified in the interface
 document (:doc:`interface`). This document gives the algorithm exactly, then
@@ -399,17 +400,23 @@ Clocks
      - Source
      - Drives
    * - ``clk``
-     - 13.333 ns
+     - 11.111 ns
      - chip clock tree
      - the core, the macros
    * - ``cfg_clk``
-     - 26.667 ns
+     - 22.222 ns
      - divided from the core source, rising edges on every other ``clk`` rising edge
      - AXI4-Lite and the configuration registers
    * - both, in ``shift``
      - 40 ns
      - tester clock, in phase on both ports
      - scan chains
+
+The block is signed off at these periods, the 90 MHz grade. The 75 MHz product
+runs the same layout at 13.333 and 26.667 ns; its constraints are written from
+the signed-off database and timed there, but that grade is not signed off on
+its own. Port budgets are set in nanoseconds by the chip's wires and are the
+same for both grades.
 
 The two clocks are synchronous and are timed together, so the core reads the
 active configuration registers directly, without synchronizers. The register
@@ -441,7 +448,11 @@ Resets
 Each reset passes a two-stage synchronizer on its own clock, and only the
 second stage leaves it. A handshake register takes the second stage one edge
 later and clears the port handshakes (``smp_ready``, ``dec_valid``, and the
-AXI4-Lite ready and valid outputs) synchronously. A logic register, low only
+AXI4-Lite ready and valid outputs) synchronously. ``smp_ready`` and
+``dec_valid`` leave the block from flip-flops of their own, placed beside
+their pins, which take the handshake register's next value together with the
+stream's next state, so they change on the same edges as the handshake
+register. A logic register, low only
 while both the handshake register and the second stage are low, clears the
 logic behind them one cycle after the handshakes and releases it on the same
 edge as the handshakes. The logic may use
