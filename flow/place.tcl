@@ -40,8 +40,7 @@ foreach bterm [$block getBTerms] {
     if {![is_register $inst]} {
       continue
     }
-    if {([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]) ||
-        ([$bterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "D")} {
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
       lappend registers $inst
     }
   }
