@@ -13,10 +13,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Logic sits in one band between the macro rows at about 60% density, and met1 carries the
 # rails and most pin access there. Routes are spread in global routing, so that detailed
 # routing finds room: a larger share of met1 and met2 is held back than of met3 and met4.
-set_global_routing_layer_adjustment met1 0.45
+# The configuration registers fill the 51 um channel between u_sv3 and the south edge, where
+# the AXI pins and the clock ports also enter. In the second 90 MHz build that channel overflowed
+# by 47 tracks in ten cells (43 on met3) with 0.45 and 0.15 held back on met1 and met3, while
+# met3 was 14% used over the core, so a little less is held back there.
+set_global_routing_layer_adjustment met1 0.40
 set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.08
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $work/reports/5_1_congestion.rpt -verbose
