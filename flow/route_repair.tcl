@@ -90,8 +90,10 @@ report_slack "edited"
 
 # Slew, setup and hold
 repair_design -slew_margin 10 -cap_margin 10
+# The resizer's buffer removal stopped the incremental global route on a routed net whose pin
+# it had moved (GRT-0703) in the first 90 MHz build, so this repair sizes and buffers only.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
 detailed_placement
