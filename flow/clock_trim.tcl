@@ -64,8 +64,11 @@ trim_late_registers $late
 
 # Clock repeaters
 # A clock net into a lone port repeater or SRAM clock buffer whose input sees more than 0.35 ns
-# at the slow corner gets a repeater halfway. The level is added for everything below, so it
-# costs no skew between registers, and the macro's timing is repaired with the rest.
+# at the slow corner gets a repeater halfway, moved out of any macro and its halo. The level is
+# added for everything below, so it costs no skew between registers, and the macro's timing is
+# repaired with the rest. Antenna diodes nearer the load than the driver go with the load: in
+# the first 90 MHz build a diode beside an SRAM's clock buffer stayed on the driver's net, which
+# kept its whole length, and the repeater's input reached 0.97 ns at ss in sign-off.
 set repeaters 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -73,11 +76,14 @@ foreach net [$block getNets] {
   }
   set driver ""
   set loads {}
+  set diodes {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
       lappend loads $iterm
+    } else {
+      lappend diodes $iterm
     }
   }
   set load [lindex $loads 0]
@@ -90,9 +96,16 @@ foreach net [$block getNets] {
   }
   lassign [$driver getLocation] driver_x driver_y
   lassign [[$load getInst] getLocation] x y
+  set pins [list $pin]
+  foreach diode $diodes {
+    lassign [[$diode getInst] getLocation] diode_x diode_y
+    if {abs($diode_x - $x) + abs($diode_y - $y) < abs($diode_x - $driver_x) + abs($diode_y - $driver_y)} {
+      lappend pins [get_pins [[$diode getInst] getName]/[[$diode getMTerm] getName]]
+    }
+  }
   incr repeaters
   insert_clock_buffer sky130_fd_sc_hd__clkbuf_16 clkrepeat \
-    [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] -load_pins $pin
+    [clear_of_macros [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] -load_pins $pins
 }
 puts "clock repeaters: $repeaters"
 
