@@ -20,11 +20,11 @@ $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$cor
 $root setPlacementStatus FIRM
 
 # Stream port registers
-# The chip gives the stream ports 5.3 and 6.7 ns of the cycle, so their registers are held just
-# inside the core beside their pins through global placement, and the logic on the short side of
-# each register gathers there. A register counts if it drives an output port or takes an input
-# port on its D pin. Registers of one port stand in a column running inward from the pin, and
-# a point in a macro's halo moves out of it.
+# The chip gives the stream ports 5.3 and 6.7 ns of the cycle, so the registers that drive their
+# outputs straight are held just inside the core beside their pins through global placement,
+# and the logic on the short side of each register gathers there. A point in a macro's halo
+# moves out of it. The registers that take smp_data are left free: held at the west edge they
+# drew the sample stream's front there, and the always-on clock tree after it.
 proc is_register {inst} {
   expr {[[$inst getMaster] isSequential] && ![string match *dlclkp* [[$inst getMaster] getName]]}
 }
