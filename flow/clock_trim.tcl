@@ -118,8 +118,10 @@ detailed_placement
 # wires, which makes their hold figures pessimistic. A repair_design on the extracted wires
 # was tried here and sized its long-wire buffers for pin loads alone: their routed nets
 # reached 2.9 ns of slew.
+# Setup is repaired by sizing and buffering only, as after routing: a removed buffer joins two
+# nets that the incremental global route cannot rebuild (RSZ-0074 in the second 90 MHz build).
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 2
 detailed_placement
