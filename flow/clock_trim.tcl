@@ -127,7 +127,12 @@ repair_timing -hold -hold_margin 0.06 -max_buffer_percent 2
 detailed_placement
 estimate_parasitics -placement
 report_slack "repaired"
-global_route -end_incremental -congestion_report_file $work/reports/5_4_clock_trim_congestion.rpt
+# The incremental route of a few changed nets can end over capacity in a cell or two that the
+# routed wires already fill (GRT-0116 in the second 90 MHz build, after two resized cells and four
+# hold buffers). The detailed router, which sees the real tracks, decides, and its violations fail
+# the stage.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $work/reports/5_4_clock_trim_congestion.rpt
 
 # Routing
 check_placement -verbose
