@@ -241,3 +241,71 @@ figure of release 1.1 (run 22).
        which checks the written file against the flow's port by port.
      - six files in run 22's hand-off set, each checked: every port slack
        moved by the reference register's offset to within 0.0001 ns
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read for the 90 MHz grade. Each row gives the finding, the
+change, and where it stands. The grade is not signed off yet, so the last
+column gives the latest build's figure and says what is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - L1
+     - The worst setup path of release 1.1 runs from the core reset's
+       handshake register through a long buffered net and gating logic to
+       ``dec_valid`` (about 5.7 ns of data path at ss), and the same register
+       gates ``smp_ready``. At 11.111 ns these miss by 1.547 and 0.487 ns
+       (``runs/r23_90mhz_failures.rst``).
+     - high
+     - ``dec_valid`` and ``smp_ready`` leave from flip-flops of their own,
+       which take the handshake register's next value with the stream's next
+       state, so the handshakes change on the same edges as before (case S2).
+       Placement holds the registers that drive the stream outputs beside
+       their pins.
+     - RTL passes the locked bench (12 of 12 runs, 520 cycles a sector),
+       100% of lines and branches, 27 of 30 and 18 of 20 mutants. At
+       placement the output ports pass with +2.072 ns and the input ports
+       with +0.118 ns (run 25). Open until a 90 MHz build signs off; run 24's
+       sign-off missed by 0.035 ns on ``dec_ready`` into the output stream's
+       count.
+   * - L2
+     - The clock network draws 1.43 mW in idle against release 1.0's
+       1.02 mW, because the root gate's region copies sit on the always-on
+       tree, which crosses the die.
+     - medium
+     - ``make power`` gives the clock network's power by tree level. The
+       copies stand beside the root gate on its feed from the pin, and are
+       held there while the tree builder runs.
+     - On release 1.1's netlist at 90 MHz the idle clock network draws
+       1.717 mW, 1.714 mW of it in the always-on part, against the 1.22 mW
+       aim. The 90 MHz builds have not reached the power run. Tree trials on
+       run 24's placement put the copies' cost at 0.17 ns of latency against
+       copies at their regions (``runs/r24_first_90mhz_build.rst``). Open.
+   * - L3
+     - Placement times ideal clocks, so it cannot see that the root gate's
+       enable is checked about 4 ns early, and the tree stage moves the
+       enable logic after the fact.
+     - medium
+     - Before the tree, the constraints give each gate's clock pin its early
+       arrival from release 1.1's tree (root gate 3.9 ns, the others
+       1.0 ns), and the gates' outputs no latency. The output stream's busy
+       flag, the one input that missed at the first placement (-0.556 ns),
+       is a register of its own.
+     - At placement the gate enables pass with +0.284 ns (run 25). The
+       enable came into the tree stage at +0.052 ns, so the stage's move was
+       kept; it moved one cell, where run 19 moved three.
+   * - L4
+     - ``clear_of_macros`` in the tree stage and ``beside_macros`` in the
+       electrical repair do the same job in two files.
+     - low
+     - One procedure in the flow's setup file, used by the tree stage, the
+       electrical repair and the clock trim's repeaters.
+     - closed (commit bf0505d)

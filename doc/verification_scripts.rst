@@ -214,6 +214,15 @@ delay cells and clock gates, with the switching of every clock net and so of
 the register clock pins. The registers' internal clock power is part of the
 sequential group and is not split out. A report without a clock group fails.
 
+The clock network is also given by tree level. ``power.tcl`` walks it from
+the ``clk`` and ``cfg_clk`` ports through buffers, inverters, delay cells and
+clock gates, and counts each cell by the clock gates above it: level 0 is the
+always-on part, which keeps running in idle. Each cell's power, its output
+net's switching included, comes from ``report_power -instances``, and the
+levels must add up to the clock group within 2%. On release 1.1's netlist
+run at 90 MHz the idle clock network draws 1.717 mW, 1.714 mW of it at level
+0. The 2% check has not yet been seen to fail on a bad input.
+
 The script fails when:
 
 - the simulation or the power run fails, or the run does not end in
@@ -568,6 +577,25 @@ as the Makefile sets them:
    VIEW_MODE=func VIEW_CORNER=slow openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl
    KVTR_CLK_PERIOD=13.333 VIEW_MODE=func VIEW_CORNER=slow openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl
 
+Endpoint classes
+----------------
+
+``scripts/endpoint_slacks.tcl`` writes every timing endpoint's worst setup
+and hold slack, with its startpoint and both clocks, from a database and
+its extraction at one mode and corner, or from placement estimates with
+ideal clocks when no SPEF is named. ``scripts/endpoint_classes.py`` sorts
+them into classes (ports, clock-gate enables, macro paths, crossings between
+the clocks and each unit) with their count, failing count and worst path.
+It stops on a line without six fields or with a slack that is not a number.
+Runs 23 and 25 used them:
+
+.. code-block:: sh
+
+   SLACK_MODE=func SLACK_CORNER=ss_100C_1v60 SLACK_ODB=build/signoff/kvtr_engine/layout/final.odb \
+     SLACK_SPEF=build/signoff/kvtr_engine/parasitics/ss_100C_1v60.spef SLACK_OUT=slacks.tsv \
+     openroad -no_init -no_splash -exit scripts/endpoint_slacks.tcl
+   python3 scripts/endpoint_classes.py slacks.tsv --side max
+
 Seen to fail
 ------------
 
@@ -708,3 +736,9 @@ committed, to see it fail:
      - the 90 MHz ``timing/func_slow.rpt`` in place of
        ``timing/75mhz_func_slow.rpt``
      - fails: clk period 11.111 ns is not the 75 MHz grade's
+   * - ``endpoint_classes.py``
+     - a line whose slack reads ``abc``
+     - fails: the slack is not a number
+   * - ``endpoint_classes.py``
+     - a line with three fields
+     - fails: six fields expected

@@ -145,10 +145,12 @@ What the table decided
   the shift loop's latency does not change.
 - Input ports: the ``dec_ready`` and ``smp_*`` paths ran 0.6 to 1.6 mm from
   their pins, since the registers they feed stood where the rest of their
-  logic pulled them. The port registers held beside the pins bring that logic
-  to the edge.
+  logic pulled them. Holding the port registers beside the pins was meant to
+  bring that logic to the edge; run 24 showed that holding the ``smp_data``
+  registers there cost clock latency, and run 25 holds only the output
+  registers.
 - Clock-gate enables: placement now sees each gate's clock early (commit
   f074e82). The output stream's busy term into the root gate is its own
-  register (commit listed in run 24).
+  register (commit 58717da, from run 24's first placement).
 - The ACS recursion (+0.284 ns), the crossings (+0.334 ns) and the window
   base (+0.708 ns) pass as they stand and are watched from placement on.

@@ -252,3 +252,33 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - 0
      - 0.336
      - :doc:`r22_release`
+   * - 23
+     - 6
+     - release 1.1's database (run 22) timed at 11.111 ns, timing only: setup misses at ss on the output ports, the best-state search, the input ports and the root gate's enable
+     - -1.547
+     - -85.25
+     - +0.061
+     - not run
+     - not run
+     - 0.336
+     - :doc:`r23_90mhz_failures`
+   * - 24
+     - 6
+     - first 90 MHz build (0a909b7), through GDS, sign-off's timing group only: setup -0.035 ns at ss, a clock repeater's input at 0.97 ns, mean ``clk`` latency 5.557 ns against 5.0
+     - -0.035
+     - -0.168
+     - +0.060
+     - 0
+     - not run
+     - 0.345 (placement)
+     - :doc:`r24_first_90mhz_build`
+   * - 25
+     - 6
+     - second 90 MHz build (clean clone of ae64bd9), output port registers only held: tree 0.7 ns earlier; stopped in the clock trim on congested guides in the channel under ``u_sv3`` (DRT-0352)
+     - -0.000 (post-route repair, flow)
+     - 0
+     - +0.033 (flow)
+     - 0
+     - not run
+     - 0.346 (placement)
+     - :doc:`r25_second_90mhz_build`

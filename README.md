@@ -6,12 +6,17 @@ controller. It takes buffered sectors of 512 symbols, sampled asynchronously at
 data bit and the sample phase together: interpolators at P = 6 phase offsets,
 a 1+D branch-metric unit, 12 add-compare-select units with modulo metrics, a
 survivor memory in five SRAM macros and a traceback with a reorder macro. It
-is a flat sky130 block (`sky130_fd_sc_hd` and the kit's SRAM macros) at
-75 MHz, built on the product's restricted cell list.
+is a flat sky130 block (`sky130_fd_sc_hd` and the kit's SRAM macros),
+built on the product's restricted cell list. Release 1.1 is signed off at
+75 MHz; main is being closed at 90 MHz, a grade that also serves the 75 MHz
+product on the same layout.
 
 ![Routed layout](runs/layout.png)
 
-This is **release 1.1, commit 2a2dbc1**. Run 22 built it: `make signoff`
+The signed-off release is **release 1.1, commit 2a2dbc1**. Main holds
+the work towards release 1.2 at 90 MHz, which is not signed off (see *Main
+after release 1.1* below); build commit 2a2dbc1 for the signed-off block.
+Run 22 built release 1.1: `make signoff`
 in a clean clone of 2a2dbc1 built the block from the RTL to GDS, passed the
 whole sign-off run and every own check and wrote the hand-off set, and
 `signoff run --release` on that build gives SIGNOFF PASS in both modes and at
@@ -26,6 +31,8 @@ commit 05cd4e6 and stays buildable there. Every figure names the run that
 gave it; the records are in `runs/`, the release run's in
 `runs/r22_release.rst` with its cell listing (`runs/r22_release_cells.txt`)
 and report excerpts (`runs/r22_release_excerpts.txt`).
+
+Release 1.1's figures (75 MHz, run 22):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -99,6 +106,44 @@ Synthesis and placement take most of the time, and their thread count is
 pinned. A whole `make signoff` took 86 minutes on 15 cores with nothing else
 running (run 15) and is not part of CI.
 
+## Main after release 1.1
+
+Main holds the 90 MHz grade (`clk` 11.111 ns, `cfg_clk` 22.222 ns, the same
+port budgets in nanoseconds), which is not signed off. The constraints take
+the core period from `KVTR_CLK_PERIOD` (11.111 ns unless set), and `make
+handoff` writes the 75 MHz grade's constraints and worst-path reports from
+the same database. Run 23 timed release 1.1's database at 11.111 ns: setup
+missed by 1.547 ns at ss on `dec_valid`, by 1.402 ns in the best-state
+search, by 1.125 ns on `dec_ready` and by 0.035 ns on the root gate's
+enable (`runs/r23_90mhz_failures.rst`). Since then:
+
+- `dec_valid` and `smp_ready` leave from flip-flops of their own, placed
+  beside their pins; the best-state search compares the two states of each
+  phase before rotating them into window order; the output stream's busy
+  flag is a register of its own. The locked bench passes unchanged (12 of 12
+  runs, 520 cycles a sector), with 100% of lines and branches and 27 of 30
+  and 18 of 20 mutants caught, as in release 1.1;
+- placement sees the clock gates' early clocks, the root gate's copies stand
+  beside it, one macro keep-out procedure serves every stage, and `make
+  power` gives the clock network's power by tree level (review of release
+  1.1, L1 to L4 in `doc/design_review.rst`);
+- run 24, the first 90 MHz build, reached GDS: sign-off's timing missed setup
+  by 0.035 ns at ss and read 5.557 ns of mean clock latency against 5.0 ns,
+  since the sample stream's front, held at the west edge, took the always-on
+  tree there (`runs/r24_first_90mhz_build.rst`);
+- run 25 held only the output registers: its tree came out 0.7 ns earlier
+  (branch means 4.99 to 5.39 ns at the tree stage) and it routed with setup
+  at -0.000 ns after the post-route repair, but its clock trim stopped on
+  congested guides in the channel under `u_sv3` (`runs/r25_second_90mhz_build.rst`).
+  The next build keeps logic out of that channel with a soft blockage.
+
+Open for release 1.2: a 90 MHz build through sign-off, the own checks and
+the hand-off set; the clock latency against 5.0 ns; the idle clock power
+against 1.22 mW (release 1.1's netlist reads 1.717 mW at 90 MHz, 1.714 mW of
+it always-on); the release records, the integration notes for both grades
+and a `--record` run. The integration notes and the specification's
+implementation figures still describe release 1.1.
+
 ## Status
 
 Closed: the specification, interface and review tables; the reference model
@@ -147,6 +192,9 @@ called for. At 45% utilization and 1.6:1, the synthesized area of that commit
 (0.2439 mm2 of cells, 0.2559 mm2 with scan, 1.844 mm2 with the macros) gives
 a core of 2,567 um by 1,597 um inside a die of 2,587 um by 1,617 um, the
 outline used here. Later RTL changes need a reason from a report, a review or
-a failing test. The instance count stays above the planned 37,000 at the
+a failing test. The 90 MHz changes (handshake output registers, the
+best-state search's compare order and the output stream's busy register)
+each have theirs in `runs/r23_90mhz_failures.rst` and
+`runs/r24_first_90mhz_build.rst`. The instance count stays above the planned 37,000 at the
 smallest accepted P. Known limits of the algorithm and of the tests are
 listed in `doc/design_review.rst` and `runs/`.
