@@ -275,7 +275,7 @@ column gives the latest build's figure and says what is still open.
        placement the output ports pass with +2.072 ns and the input ports
        with +0.118 ns (run 25). Open until a 90 MHz build signs off; run 24's
        sign-off missed by 0.035 ns on ``dec_ready`` into the output stream's
-       count.
+       count, and runs 25 and 26 stopped in the clock trim.
    * - L2
      - The clock network draws 1.43 mW in idle against release 1.0's
        1.02 mW, because the root gate's region copies sit on the always-on

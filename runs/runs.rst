@@ -282,3 +282,13 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - not run
      - 0.346 (placement)
      - :doc:`r25_second_90mhz_build`
+   * - 26
+     - 6
+     - run 25 with a soft blockage in the channel under ``u_sv3`` and ``u_sv4`` (c10bd1c): no overflow, tree 0.4 ns later; stopped in the clock trim's repair (RSZ-0074)
+     - -0.086 (post-route repair, flow)
+     - -0.264
+     - -0.020 (flow)
+     - 0
+     - not run
+     - 0.346 (placement)
+     - :doc:`r26_south_channel`

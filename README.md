@@ -134,11 +134,18 @@ enable (`runs/r23_90mhz_failures.rst`). Since then:
 - run 25 held only the output registers: its tree came out 0.7 ns earlier
   (branch means 4.99 to 5.39 ns at the tree stage) and it routed with setup
   at -0.000 ns after the post-route repair, but its clock trim stopped on
-  congested guides in the channel under `u_sv3` (`runs/r25_second_90mhz_build.rst`).
-  The next build keeps logic out of that channel with a soft blockage.
+  congested guides in the channel under `u_sv3` (`runs/r25_second_90mhz_build.rst`);
+- run 26 kept logic out of that channel with a soft blockage (the flow on
+  main): global routing no longer overflowed, but the tree came out 0.4 ns
+  later than run 25's and the clock trim stopped in the resizer, which needs
+  a global route for each net it changes while it repairs on extracted wires
+  (`runs/r26_south_channel.rst`).
 
 Open for release 1.2: a 90 MHz build through sign-off, the own checks and
-the hand-off set; the clock latency against 5.0 ns; the idle clock power
+the hand-off set; a clock trim whose repair does not depend on global routes
+of the nets it changes; the clock latency against 5.0 ns, which moved by
+0.4 ns between runs 25 and 26 since the tree stage's slew passes leave up to
+six of 27 slow clock nets after three passes; the idle clock power
 against 1.22 mW (release 1.1's netlist reads 1.717 mW at 90 MHz, 1.714 mW of
 it always-on); the release records, the integration notes for both grades
 and a `--record` run. The integration notes and the specification's
