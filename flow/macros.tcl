@@ -165,15 +165,3 @@ foreach row [list $top_row $bottom_row] {
     $blockage setSoft
   }
 }
-
-# The channel between the lower survivor macros and the south edge carries the AXI pins, the
-# clock ports and their wires. In the second 90 MHz build the placer filled it with
-# configuration registers, global routing overflowed there (47 tracks in ten cells) and the
-# clock trim's antenna repair later found its guides congested (DRT-0352), so it is kept free
-# of logic as far as the placer allows.
-set core_box [$block getCoreArea]
-foreach entry $bottom_row {
-  set box [[lindex $entry 1] getBBox]
-  set blockage [odb::dbBlockage_create $block [$box xMin] [$core_box yMin] [$box xMax] [$box yMin]]
-  $blockage setSoft
-}
