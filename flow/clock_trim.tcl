@@ -112,27 +112,24 @@ puts "clock repeaters: $repeaters"
 detailed_placement
 
 # Setup and hold
-# The clock edits move registers earlier, so hold is repaired again, on the extracted wires.
-# Repaired on placement estimates with 80 ps of margin, three scan paths still missed hold by
-# up to 6 ps at ff in sign-off's minimum-RC extraction. The few new nets carry no extracted
-# wires, which makes their hold figures pessimistic. A repair_design on the extracted wires
-# was tried here and sized its long-wire buffers for pin loads alone: their routed nets
-# reached 2.9 ns of slew.
-# Setup is repaired by sizing and buffering only, as after routing: a removed buffer joins two
-# nets that the incremental global route cannot rebuild (RSZ-0074 in the second 90 MHz build).
+# The clock edits move registers earlier, so hold is repaired again. As in the post-route repair,
+# every net is first estimated from placement: on the extracted wires the resizer builds a
+# changed net's parasitics from its global route, and the incremental global route of a routed
+# database holds no complete route for nets that the post-route repair added, so the second
+# 90 MHz build stopped here (RSZ-0074, a net with a route to one of its two pins) even with
+# buffer removal off. Hold is repaired with the post-route repair's 80 ps of margin on those
+# estimates; the electrical repair repairs hold again on its own extraction where it is under
+# 30 ps. Setup is repaired by sizing and buffering only, as after routing.
+estimate_parasitics -placement
+report_slack "trimmed, on placement estimates"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
 detailed_placement
 estimate_parasitics -placement
 report_slack "repaired"
-# The incremental route of a few changed nets can end over capacity in a cell or two that the
-# routed wires already fill (GRT-0116 in the second 90 MHz build, after two resized cells and four
-# hold buffers). The detailed router, which sees the real tracks, decides, and its violations fail
-# the stage.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $work/reports/5_4_clock_trim_congestion.rpt
+global_route -end_incremental -congestion_report_file $work/reports/5_4_clock_trim_congestion.rpt
 
 # Routing
 check_placement -verbose

@@ -332,8 +332,7 @@ if {[sta::worst_slack -min] < 0.03} {
   report_slack "hold repaired"
 }
 estimate_parasitics -placement
-# As in the clock trim, the detailed router decides where the incremental route ends over capacity.
-global_route -end_incremental -allow_congestion -congestion_report_file $work/reports/${stage_out}_congestion.rpt
+global_route -end_incremental -congestion_report_file $work/reports/${stage_out}_congestion.rpt
 
 # Routing
 # Each changed cell's nets lose their wires and are routed again.
