@@ -292,3 +292,13 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - not run
      - 0.346 (placement)
      - :doc:`r26_south_channel`
+   * - 27
+     - 6
+     - clock-tree stage trials on the placements of runs 25 and 26 (root-gate copies at their regions, feed repeaters, wider gates split): none gave earlier balanced branches than run 25's placement with the stage as it is; clock trim of aca2b9c completes on the routes of runs 25 and 26
+     - +0.025 (run 26's post-route repair, slow corner alone)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.346 (placement)
+     - :doc:`r27_tree_trials`
