@@ -510,6 +510,7 @@ module kvtr_engine #(
   logic out_busy;
 
   kvtr_out_stream u_out_stream (
+    .clk             (clk),
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
     .handshake_next  (core_handshake_next),

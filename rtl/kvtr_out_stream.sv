@@ -3,6 +3,7 @@
 // buffer has room for everything in flight, so the macro's read latency never
 // depends on dec_ready. The head entry drives the decision port.
 module kvtr_out_stream (
+  input  logic        clk,
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        handshake_next,
@@ -105,8 +106,13 @@ module kvtr_out_stream (
 
   // Valid flip-flop
   // It takes the handshake's next value, so it falls on the handshake's edge,
-  // and the buffer is empty whenever the logic leaves reset.
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // and the buffer is empty whenever the logic leaves reset. Like the sample
+  // buffer's ready flip-flop it runs on the free core clock: the root clock is
+  // gated by the stream's own state, which is unknown until the logic reset, so
+  // on the gated clock the output could hold a power-up value one edge past the
+  // handshake's. The root clock runs whenever the count or its next value is
+  // not zero, so the flop sees the same values as on the gated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
     end else begin
