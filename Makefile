@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all celllist srams synth floorplan place cts groute droute route-repair clock-trim electrical-repair final picture gds handoff views check-floorplan listing \
+.PHONY: all celllist srams synth floorplan place cts groute droute route-repair clock-trim electrical-repair eco final picture gds handoff views check-floorplan listing \
   gated-share clock-skew early ci ci-checks ci-flow derate signoff check-final listing-final gated-share-final \
   clock-skew-final scan-shift reset-x power release clean FORCE
 all: place
@@ -46,6 +46,7 @@ $(WORK)/stamp/extract.sha: flow/setup.tcl flow/parasitics.tcl flow/extract.tcl
 $(WORK)/stamp/route_repair.sha: flow/setup.tcl flow/parasitics.tcl flow/route_procs.tcl flow/route_repair.tcl flow/sdc/func.sdc
 $(WORK)/stamp/clock_trim.sha: flow/setup.tcl flow/parasitics.tcl flow/route_procs.tcl flow/clock_trim.tcl flow/sdc/func.sdc
 $(WORK)/stamp/electrical_repair.sha: flow/setup.tcl flow/parasitics.tcl flow/route_procs.tcl flow/electrical_repair.tcl flow/sdc/func.sdc
+$(WORK)/stamp/eco.sha: flow/setup.tcl flow/parasitics.tcl flow/route_procs.tcl flow/eco.tcl flow/sdc/func.sdc
 $(WORK)/stamp/final.sha: flow/setup.tcl flow/parasitics.tcl flow/finish.tcl flow/sdc/func.sdc
 $(WORK)/stamp/gds.sha: scripts/gds.py
 $(WORK)/stamp/views.sha: flow/views.tcl flow/sdc/func.sdc
@@ -138,9 +139,14 @@ $(BUILD)/5_6_electrical_2.odb: $(BUILD)/5_5_electrical_1.odb $(WORK)/stamp/elect
 	REPAIR_ROUND=2 REPAIR_IN=5_5_electrical_1 REPAIR_OUT=5_6_electrical_2 \
 	  $(ROUTE) -log $(WORK)/logs/5_6_electrical_2.log flow/electrical_repair.tcl
 
+# Timing ECO on the extracted wires: SRAM input nets over the slew limit, setup by sizing
+eco: $(BUILD)/5_7_eco.odb
+$(BUILD)/5_7_eco.odb: $(BUILD)/5_6_electrical_2.odb $(WORK)/stamp/eco.sha
+	$(ROUTE) -log $(WORK)/logs/5_7_eco.log flow/eco.tcl
+
 # Fill, final database, DEF, netlist and parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/5_6_electrical_2.odb $(WORK)/stamp/final.sha $(SRAM_LEF_COPIES)
+$(BUILD)/final.odb: $(BUILD)/5_7_eco.odb $(WORK)/stamp/final.sha $(SRAM_LEF_COPIES)
 	$(OPENROAD) -log $(WORK)/logs/6_final.log flow/finish.tcl
 	IMAGE_ODB=$@ IMAGE_PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl > $(WORK)/logs/6_final_image.log 2>&1

@@ -2,7 +2,7 @@
 set start [clock seconds]
 source flow/setup.tcl
 source flow/parasitics.tcl
-read_db $build/5_6_electrical_2.odb
+read_db $build/5_7_eco.odb
 set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
