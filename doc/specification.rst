@@ -452,7 +452,8 @@ AXI4-Lite ready and valid outputs) synchronously. ``smp_ready`` and
 ``dec_valid`` leave the block from flip-flops of their own, placed beside
 their pins, which take the handshake register's next value together with the
 stream's next state, so they change on the same edges as the handshake
-register. A logic register, low only
+register. Both run on the free core clock, not behind the root clock gate,
+whose enable is unknown until the logic reset. A logic register, low only
 while both the handshake register and the second stage are low, clears the
 logic behind them one cycle after the handshakes and releases it on the same
 edge as the handshakes. The logic may use

@@ -302,3 +302,13 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - not run
      - 0.346 (placement)
      - :doc:`r27_tree_trials`
+   * - 28
+     - 6
+     - third 90 MHz build (aca2b9c; run 25's databases up to the post-route repair), whole sign-off run and own checks: setup -0.039 ns at ss on ``dec_ready``, one SRAM input at 0.610 ns of slew, ``dec_valid`` unknown one edge too long in the reset simulation; mean ``clk`` latency 4.698 ns
+     - -0.039
+     - -0.063
+     - +0.060
+     - 0
+     - clean
+     - 0.330
+     - :doc:`r28_third_90mhz_build`
