@@ -38,7 +38,7 @@ $(WORK)/stamp/celllist.sha: scripts/cell_list.py
 $(WORK)/stamp/srams.sha: scripts/sram_views.py
 $(WORK)/stamp/synth.sha: $(RTL_FILES) flow/synth.tcl
 $(WORK)/stamp/floorplan.sha: flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sdc/func.sdc
-$(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
+$(WORK)/stamp/place.sha: flow/setup.tcl flow/place.tcl flow/place_repair.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
 $(WORK)/stamp/cts.sha: flow/setup.tcl flow/route_procs.tcl flow/cts.tcl flow/sdc/func.sdc
 $(WORK)/stamp/groute.sha: flow/setup.tcl flow/groute.tcl flow/sdc/func.sdc
 $(WORK)/stamp/droute.sha: flow/setup.tcl flow/droute.tcl
@@ -96,6 +96,7 @@ $(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(WORK)/stamp/floorplan.sha
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(WORK)/stamp/place.sha
 	$(OPENROAD) -log $(WORK)/logs/3_place.log flow/place.tcl
+	$(OPENROAD) -log $(WORK)/logs/3_place_repair.log flow/place_repair.tcl
 	IMAGE_ODB=$(BUILD)/3_place.odb IMAGE_PNG=$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) flow/image.tcl > $(WORK)/logs/3_place_image.log 2>&1
 

@@ -73,28 +73,8 @@ foreach inst $port_registers {
 source flow/scan_stitch.tcl
 source flow/scan_enable.tcl
 
-# Repair
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
-repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
-
-# Legal placement
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Constraints and supplies on the final netlist
-global_connect
-check_constraints
-check_supplies
-
-estimate_parasitics -placement
-report_stage 3_place
-
-# Scan shift constraints on the same netlist
-read_constraints flow/sdc/shift.sdc
-check_constraints
-
-write_db $build/3_place.odb
-write_verilog $build/3_place.v
+# The repair runs in a session of its own (flow/place_repair.tcl). In the first build of
+# commit c14506e, repair_design stopped with a segmentation fault on a pin that the chain
+# stitching and the scan enable tree had left stale in the timer; a new session that read the
+# same database repaired it.
+write_db $build/3_2_scan.odb
