@@ -105,19 +105,16 @@ module kvtr_out_stream (
   end
 
   // Valid flip-flop
-  // It takes the handshake's next value, so it falls on the handshake's edge,
-  // and the buffer is empty whenever the logic leaves reset. Like the sample
-  // buffer's ready flip-flop it runs on the free core clock: the root clock is
-  // gated by the stream's own state, which is unknown until the logic reset, so
-  // on the gated clock the output could hold a power-up value one edge past the
-  // handshake's. The root clock runs whenever the count or its next value is
-  // not zero, so the flop sees the same values as on the gated clock.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_q <= 1'b0;
-    end else begin
-      valid_q <= handshake_next & (count_next != 2'd0);
-    end
+  // It takes the handshake's next value on the free core clock, like the sample
+  // buffer's ready flip-flop, so it falls on the handshake's edge and stays low
+  // through reset without a clear of its own. On the gated root clock, whose
+  // enable is unknown until the logic reset, it was not clocked on that edge, and
+  // with the logic reset as a clear the cell model turned it unknown at each clock
+  // edge while the reset was still unknown. The root clock runs whenever the count
+  // or its next value is not zero, and the buffer is empty whenever the logic
+  // leaves reset, so the flop takes the same values as the stream.
+  always_ff @(posedge clk) begin
+    valid_q <= handshake_next & (count_next != 2'd0);
   end
 
   kvtr_clock_gate u_buffer_gate (
