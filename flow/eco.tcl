@@ -1,4 +1,4 @@
-# Timing ECO on the repaired routes: SRAM input nets over the slew limit, then setup by sizing
+# Timing ECO on the repaired routes: SRAM input nets over the slew limit, setup by sizing, hold
 # It reads the electrical repair's second round with its own extraction, which is sign-off's,
 # and mends what sign-off still fails there; only the changed cells' nets are rerouted.
 set start [clock seconds]
@@ -166,6 +166,25 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 unset_case_analysis [get_ports scan_en]
 puts "setup: $resized cells resized"
 report_slack "sized"
+
+# Hold
+# The block keeps 50 ps of hold slack at every corner on top of the constraints' uncertainty.
+# The electrical repair mends hold only under 30 ps, and the first build of commit 0fac59c left
+# the window order's rotation at +0.036 ns at ff after it. Buffers go in with 80 ps of margin
+# on the extracted wires, with scan_en free so that shift paths are mended too.
+if {[sta::worst_slack -min] < 0.06} {
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 1
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      dict set changed [$inst getName] 1
+    }
+  }
+  report_slack "hold repaired"
+}
 
 # Placement and routing
 # Only the new and resized cells move: the others are locked around the legalizer. A resized
