@@ -246,8 +246,7 @@ Review of release 1.1
 ---------------------
 
 Release 1.1 was read for the 90 MHz grade. Each row gives the finding, the
-change, and where it stands. The grade is not signed off yet, so the last
-column gives the latest build's figure and says what is still open.
+change, and where it stands in release 1.2 (run 29, ``runs/r29_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +269,14 @@ column gives the latest build's figure and says what is still open.
        state, so the handshakes change on the same edges as before (case S2).
        Placement holds the registers that drive the stream outputs beside
        their pins.
-     - RTL passes the locked bench (12 of 12 runs, 520 cycles a sector),
-       100% of lines and branches, 27 of 30 and 18 of 20 mutants. At
-       placement the output ports pass with +2.072 ns and the input ports
-       with +0.118 ns (run 25). Open until a 90 MHz build signs off; run 24's
-       sign-off missed by 0.035 ns on ``dec_ready`` into the output stream's
-       count, and runs 25 and 26 stopped in the clock trim.
+     - Closed by run 29. The output ports pass at ss with +1.881 ns
+       (release 1.1: +0.675 ns on ``dec_valid``), and ``dec_ready`` into the
+       output stream now sets the worst path (+0.054 ns). Both flip-flops run
+       on the free core clock without a clear: on the gated root clock
+       ``dec_valid`` stayed unknown one edge too long in the reset simulation
+       of run 28's netlist. The locked bench passes (12 of 12 runs, 520 cycles
+       a sector) with 100% of lines and branches and 27 of 30 and 18 of 20
+       mutants caught.
    * - L2
      - The clock network draws 1.43 mW in idle against release 1.0's
        1.02 mW, because the root gate's region copies sit on the always-on
@@ -284,11 +285,13 @@ column gives the latest build's figure and says what is still open.
      - ``make power`` gives the clock network's power by tree level. The
        copies stand beside the root gate on its feed from the pin, and are
        held there while the tree builder runs.
-     - On release 1.1's netlist at 90 MHz the idle clock network draws
-       1.717 mW, 1.714 mW of it in the always-on part, against the 1.22 mW
-       aim. The 90 MHz builds have not reached the power run. Tree trials on
-       run 24's placement put the copies' cost at 0.17 ns of latency against
-       copies at their regions (``runs/r24_first_90mhz_build.rst``). Open.
+     - Open. Run 29's idle clock network draws 1.910 mW, 1.907 mW of it in
+       the always-on part, against the 1.22 mW aim (release 1.1's netlist at
+       90 MHz: 1.717 mW). The always-on part holds both ports' trees up to the
+       gates, the configuration tree with its balancing chain and the ungated
+       port and reset registers; it was not broken down further. Copies at
+       their regions gave about 0.19 ns of latency back before balancing but
+       not after it (run 27), so they stay beside the root gate.
    * - L3
      - Placement times ideal clocks, so it cannot see that the root gate's
        enable is checked about 4 ns early, and the tree stage moves the
@@ -299,9 +302,11 @@ column gives the latest build's figure and says what is still open.
        1.0 ns), and the gates' outputs no latency. The output stream's busy
        flag, the one input that missed at the first placement (-0.556 ns),
        is a register of its own.
-     - At placement the gate enables pass with +0.284 ns (run 25). The
-       enable came into the tree stage at +0.052 ns, so the stage's move was
-       kept; it moved one cell, where run 19 moved three.
+     - Closed by run 29. At placement the gate enables passed with
+       +0.284 ns (run 25), and after routing the root gate's enable passes at
+       ss with +0.348 ns. The tree stage's move is kept, since the enable can
+       still come into it near zero (+0.052 ns in run 25); it moved one cell,
+       where run 19 moved three.
    * - L4
      - ``clear_of_macros`` in the tree stage and ``beside_macros`` in the
        electrical repair do the same job in two files.

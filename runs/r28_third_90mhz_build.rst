@@ -104,4 +104,11 @@ What followed
   ``u_sb0`` nets and resized 9 cells; the flow then read +0.017 ns of setup
   and no slew violation. Sign-off was not run on that database, since the
   RTL change needs a new build.
+- Commit 0fac59c: the same flip-flop without a clear of its own. On the
+  placed netlist of c14506e the reset simulation still failed, since the
+  cell model turned the cleared flop unknown at a clock edge while the logic
+  reset was unknown; held low by the handshake's next value, the flop takes
+  the same values without it, as ``smp_ready``'s does. Commit 5e689b2 runs
+  the placement repair in a session of its own, after repair_design stopped
+  with a segmentation fault in the first placement with c14506e's RTL.
 - The hand-off set was not written for run 28.

@@ -312,3 +312,13 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - clean
      - 0.330
      - :doc:`r28_third_90mhz_build`
+   * - 29
+     - 6
+     - release 1.2: clean clone of 0fac59c brought forward to e034e32 (hold in the timing ECO) and 8d58162 (``signoff.csv``); ``make signoff`` and ``signoff run --release`` pass at 90 MHz; sign-off's clock latency 4.742 ns
+     - +0.054
+     - 0
+     - +0.083
+     - 0
+     - clean
+     - 0.330
+     - :doc:`r29_release`

@@ -7,61 +7,57 @@ data bit and the sample phase together: interpolators at P = 6 phase offsets,
 a 1+D branch-metric unit, 12 add-compare-select units with modulo metrics, a
 survivor memory in five SRAM macros and a traceback with a reorder macro. It
 is a flat sky130 block (`sky130_fd_sc_hd` and the kit's SRAM macros),
-built on the product's restricted cell list. Release 1.1 is signed off at
-75 MHz; main is being closed at 90 MHz, a grade that also serves the 75 MHz
-product on the same layout.
+built on the product's restricted cell list. Release 1.2 is signed off at
+90 MHz; the same layout serves the 75 MHz product, timed on the 90 MHz
+database.
 
 ![Routed layout](runs/layout.png)
 
-The signed-off release is **release 1.1, commit 2a2dbc1**. Main holds
-the work towards release 1.2 at 90 MHz, which is not signed off (see *Main
-after release 1.1* below); build commit 2a2dbc1 for the signed-off block.
-Run 22 built release 1.1: `make signoff`
-in a clean clone of 2a2dbc1 built the block from the RTL to GDS, passed the
-whole sign-off run and every own check and wrote the hand-off set, and
-`signoff run --release` on that build gives SIGNOFF PASS in both modes and at
-every corner with nothing open (30 checks); `signoff/pending` is empty.
-Release 1.1 shortens the clock tree (mean insertion 4.61 ns at ss, from
-7.32 ns), closes with 0.25 ns of skew either way between the two clock ports,
-keeps every shape inside the outline with a 1 um wire keep-out, and hands off
-constraints that read without the sign-off command. An earlier candidate,
-commit 121c574 (run 19), signed off with 7 ps less setup margin than release
-1.0 and was not built from a clean clone; it is superseded. Release 1.0 is
-commit 05cd4e6 and stays buildable there. Every figure names the run that
-gave it; the records are in `runs/`, the release run's in
-`runs/r22_release.rst` with its cell listing (`runs/r22_release_cells.txt`)
-and report excerpts (`runs/r22_release_excerpts.txt`).
+The signed-off release is **release 1.2, commit 8d58162**. Run 29 built it:
+a clean clone of commit 0fac59c built by `make` from the RTL to GDS, brought
+forward to e034e32 (hold repair in the timing ECO stage, which was redone
+with everything after it) and to 8d58162 (`runs/signoff.csv` only). On
+8d58162, `make signoff` passed the whole sign-off run and every own check
+and wrote the hand-off set, and `signoff run --release` gives SIGNOFF PASS
+in both modes and at every corner with nothing open; `signoff/pending` is
+empty. The content stamps show every stage's inputs equal to those of
+8d58162, but a fresh clone of 8d58162 was not built from the start. Release
+1.1 (commit 2a2dbc1, 75 MHz) and release 1.0 (commit 05cd4e6) stay buildable
+at their commits. The records are in `runs/`; the release run's is
+`runs/r29_release.rst`, with the table of release 1.1 against release 1.2,
+its cell listing (`runs/r29_release_cells.txt`) and report excerpts
+(`runs/r29_release_excerpts.txt`).
 
-Release 1.1's figures (75 MHz, run 22):
+Release 1.2's figures (90 MHz, run 29):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.675 ns at ss (release 1.0: +0.250 ns), +3.233 ns at tt, +4.266 ns at ff, `func` | run 22, sign-off |
-| Configuration clock | 37.5 MHz, edge-aligned with `clk` | timed with `clk` as related clocks, with 0.25 ns of port skew either way on top of each clock's uncertainty | run 22, sign-off |
-| Hold | 50 ps uncertainty, every corner | +0.061 ns at ff, +0.138 ns at tt, +0.422 ns at ss, both modes | run 22, sign-off |
-| Shift mode | 25 MHz tester clock on both ports | setup +13.246 ns at ss; hold as in `func` | run 22, sign-off |
-| Clock insertion | (review finding I1) at most 5.0 ns mean at ss | 4.61 ns at ss, 2.63 ns at tt, 1.74 ns at ff (release 1.0: 7.32, 4.21, 2.79 ns) | run 22, sign-off |
+| Core clock, setup | 90 MHz (11.111 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.054 ns at ss (`dec_ready` into the output stream), +1.867 ns at tt, +2.602 ns at ff, `func` | run 29, sign-off |
+| 75 MHz grade | timed on the same database | +2.276 ns at ss, +4.089 ns at tt, +4.642 ns at ff (hand-off reports; not signed off on its own) | run 29, `make handoff` |
+| Configuration clock | 45 MHz (22.222 ns), edge-aligned with `clk` | timed with `clk` as related clocks with 0.25 ns of port skew either way; hold between the clocks +0.119 and +0.168 ns at ff | run 29, sign-off |
+| Hold | 50 ps uncertainty, at least +0.050 ns at every corner | +0.083 ns at ff, +0.161 ns at tt, +0.374 ns at ss, both modes | run 29, sign-off |
+| Shift mode | 25 MHz tester clock on both ports | setup +14.095 ns at ss; hold as in `func` | run 29, sign-off |
+| Clock insertion | (review finding I1) at most 5.0 ns mean at ss | 4.742 ns (`cfg_clk`; `clk` 4.697 ns) at ss, 2.598 ns at tt, 1.722 ns at ff | run 29, sign-off |
 | Throughput | at most 560 cycles a sector | 520 cycles | bench `test=workload` |
-| Phase offsets | 6 to 8, nearest to 37,000 instances | P = 6: 43,542 cells after synthesis | run 3 |
-| Instances | about 37,000 | 43,536 after synthesis in sign-off's count | run 22 |
-| Outline | 1.6:1, 45% starting utilization, die at most 4,184,000 um2 | 2,587.2 um x 1,617 um die (4,183,502 um2); 47.9% utilization routed (`make check-final`) | run 22 |
-| Boundary | (review finding I3) no shape outside the outline, signal wires 1 um inside it | every pin inside with its outer edge on the outline; 223 wire shapes within 1 um, all at their own pins (`make check-final`); abstract and GDS inside the outline | run 22 |
-| Flip-flops behind clock gates | at least 92% | 98.3% of 1,914 (`make gated-share-final`) | run 22 |
-| Cell list | no excluded instance | 0 of 351,749 instances outside the list, fill and taps included (`make listing-final`) | run 22 |
-| Clock skew | within 0.6 ns over both clocks | 0.487 ns at ss, 0.242 ns at ff (`make clock-skew-final`) | run 22 |
-| Port registers | within 0.2 ns of their clock's mean (review finding R5) | -0.132 ns at ss, +0.098 ns at ff (`make clock-skew-final`); sign-off's clocks check passes at 0.303 ns of its 0.5 ns, on the core reset synchronizer (release 1.0: 0.182 ns) | run 22 |
-| Clock-pin slew | sign-off's 150 ps at tt | 131 ps at tt (release 1.0: 118 ps), none of 1,914 pins over | run 22, sign-off |
-| Slew and load | 0.5 ns, Liberty's load limits | no pin over either limit at any corner; worst 0.431 ns at ss, `u_sv3` address (sign-off's electrical check) | run 22, sign-off |
-| Scan | eight chains, lengths within one | 8 chains of 239 and 240; shift simulation passes (`make scan-shift`) | run 22 |
-| Reset | no control output unknown after reset | 11 control outputs known at every edge from the fourth after release, the first that can carry a transfer, on the RTL and the routed netlist (`make reset-x`) | run 22 |
-| Power at full load | | 54.0 mW (macros 15.4 mW against the 32 mW goal, an estimate), tt | run 22, sign-off |
-| Clock network power | (review finding I1) | 8.98 mW at full load, 1.43 mW idle (release 1.0: 9.36 and 1.02 mW) (`make power`) | run 22 |
-| Idle power | at most 15% of full load (standard cells) | 4.02% (1.53 of 38.0 mW) (`make power`) | run 22 |
-| SRAM power | at most 4 mW a macro (estimate) | 2.66 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 22 |
-| Static IR drop | within 3% per rail | 0.013% (0.23 mV) worst, fed over the met5 pins | run 22, sign-off |
-| DRC, LVS, antennas | clean | DRC clean, LVS clean, no antenna violation, no router violation | run 22, sign-off |
-| Gate simulation | the bench on both netlists | 24 of 24 runs pass, R1 to R4 included | run 22, sign-off |
-| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of lines and branches; 27 of 30 and 18 of 20 mutants caught | run 22, sign-off |
+| Instances | about 37,000 | 42,435 after synthesis in sign-off's count (P = 6) | run 29 |
+| Outline | 1.6:1, 45% starting utilization, die at most 4,184,000 um2 | 2,587.2 um x 1,617 um die (4,183,502 um2); 47.8% utilization routed (`make check-final`) | run 29 |
+| Boundary | (review finding I3) no shape outside the outline, signal wires 1 um inside it | every pin inside with its outer edge on the outline; 269 wire shapes within 1 um, all at their own pins; abstract and GDS inside the outline | run 29 |
+| Flip-flops behind clock gates | at least 92% | 98.3% of 1,922 (`make gated-share-final`) | run 29 |
+| Cell list | no excluded instance | 0 of 350,667 instances outside the list, fill and taps included (`make listing-final`) | run 29 |
+| Clock skew | within 0.6 ns over both clocks | 0.453 ns at ss, 0.171 ns at ff (`make clock-skew-final`) | run 29 |
+| Port registers | within 0.2 ns of their clock's mean (review finding R5) | +0.142 ns at ss, +0.105 ns at ff (`make clock-skew-final`); sign-off's port skew 0.165 ns of its 0.5 ns | run 29 |
+| Clock-pin slew | sign-off's 150 ps at tt | 124 ps at tt, none of 1,922 pins over | run 29, sign-off |
+| Slew and load | 0.5 ns, Liberty's load limits | no pin over either limit at any corner; worst 0.423 ns at ss, `u_ro` address | run 29, sign-off |
+| Scan | eight chains, lengths within one | 8 chains of 240 and 241; shift simulation passes (`make scan-shift`) | run 29 |
+| Reset | no control output unknown after reset | 11 control outputs known from the fourth edge after release on the RTL and the routed netlist (`make reset-x`) | run 29 |
+| Power at full load | | 64.6 mW (macros 18.5 mW against the 32 mW goal, an estimate), tt | run 29, sign-off |
+| Clock network power | (review finding L2) at most 1.22 mW idle | 11.28 mW at full load, **1.91 mW idle** (1.907 mW always-on), not met (`make power`) | run 29 |
+| Idle power | at most 15% of full load (standard cells) | 4.48% (2.03 of 45.30 mW) (`make power`) | run 29 |
+| SRAM power | at most 4 mW a macro (estimate) | 3.191 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 29 |
+| Static IR drop | within 3% per rail | 0.015% (0.27 mV) worst | run 29, sign-off |
+| DRC, LVS, antennas | clean | DRC clean, LVS clean, no antenna violation, no router violation | run 29, sign-off |
+| Gate simulation | the bench on both netlists | 24 of 24 runs pass | run 29, sign-off |
+| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of lines and branches; 27 of 30 and 18 of 20 mutants caught | run 29, sign-off |
 
 ## Using it
 
@@ -84,7 +80,7 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks; the model's self-test; synthesis, floorplan and placement; the floorplan and scan check; `signoff run --early` on the placed database; the cell listing; the clock-gated share |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and every own check below; fails if any of them fails |
 | `make release` | `signoff run --release` (every goal a bar, nothing may stand open) on what `make signoff` built, into `build/signoff/kvtr_engine-release` |
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `route-repair`, `clock-trim`, `electrical-repair`, `final`, `gds` | the flow stages, each saving its database under `build/kvtr_engine/`; from routing on, each stage also writes its parasitics at the slow (maximum RC) and fast (minimum RC) corners, extracted with the kit's rules as sign-off extracts them (`electrical-repair` runs two rounds) |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `route-repair`, `clock-trim`, `electrical-repair`, `eco`, `final`, `gds` | the flow stages, each saving its database under `build/kvtr_engine/`; from routing on, each stage also writes its parasitics at the slow (maximum RC) and fast (minimum RC) corners, extracted with the kit's rules as sign-off extracts them (`electrical-repair` runs two rounds) |
 | `make picture` | the small layout picture `runs/layout.png` from the final database (needs ImageMagick's `convert`) |
 | `make handoff` (or `make views`) | the hand-off set in `build/kvtr_engine/handoff`: GDS, LEF abstract checked against the DEF and GDS, netlists with and without physical cells, Liberty and worst-path reports for each corner on its own extraction, the constraints of each mode at each corner with plain port delays (checked against the flow's port by port), the 75 MHz grade's `func` constraints and worst-path reports timed on the same database, SPEF for each corner, power report, cell listing and SHA256SUMS |
 | `python3 model/gen_cases.py --start-error --rate R` | the range of start error, in sixteenths of a sample, that the model decodes cleanly at ratio R |
@@ -99,92 +95,73 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 The sign-off checks run beside the flow to placement, and the four checks of
 the placed database run side by side. A local run from a clean clone of
-commit 71f90f1 (the 90 MHz RTL and flow) with an empty HOME passed in about
-10 minutes while two flow runs shared the machine; one of commit 2a2dbc1
+commit 0fac59c (release 1.2's RTL) with an empty HOME passed in
+about 17 minutes while a flow run shared the machine; one of commit 2a2dbc1
 passed in 550 s (9.2 minutes) under a similar load; release 1.0's took 479 s (8.0 minutes) on an
 idle machine and about 21 minutes on a loaded one, against the 20-minute aim.
 Synthesis and placement take most of the time, and their thread count is
 pinned. A whole `make signoff` took 86 minutes on 15 cores with nothing else
 running (run 15) and is not part of CI.
 
-## Main after release 1.1
+## Release 1.2
 
-Main holds the 90 MHz grade (`clk` 11.111 ns, `cfg_clk` 22.222 ns, the same
-port budgets in nanoseconds), which is not signed off. The constraints take
-the core period from `KVTR_CLK_PERIOD` (11.111 ns unless set), and `make
-handoff` writes the 75 MHz grade's constraints and worst-path reports from
-the same database. Run 23 timed release 1.1's database at 11.111 ns: setup
-missed by 1.547 ns at ss on `dec_valid`, by 1.402 ns in the best-state
-search, by 1.125 ns on `dec_ready` and by 0.035 ns on the root gate's
-enable (`runs/r23_90mhz_failures.rst`). Since then:
+Release 1.2 raises the core clock from 75 to 90 MHz on the same outline,
+macros, pins, cell list and interface, with the port budgets kept in
+nanoseconds. The constraints take the core period from `KVTR_CLK_PERIOD`
+(11.111 ns unless set), and `make handoff` writes the 75 MHz grade's
+constraints and worst-path reports from the same database. Run 23 timed
+release 1.1's database at 11.111 ns and found the misses that decided the
+RTL changes (`runs/r23_90mhz_failures.rst`):
 
-- `dec_valid` and `smp_ready` leave from flip-flops of their own, placed
-  beside their pins; the best-state search compares the two states of each
-  phase before rotating them into window order; the output stream's busy
-  flag is a register of its own. The locked bench passes unchanged (12 of 12
-  runs, 520 cycles a sector), with 100% of lines and branches and 27 of 30
-  and 18 of 20 mutants caught, as in release 1.1;
+- `dec_valid` and `smp_ready` leave from flip-flops of their own, beside
+  their pins and on the free core clock, that take the handshake register's
+  next value; the best-state search compares before it rotates; the output
+  stream's busy flag is a register of its own;
 - placement sees the clock gates' early clocks, the root gate's copies stand
-  beside it, one macro keep-out procedure serves every stage, and `make
-  power` gives the clock network's power by tree level (review of release
-  1.1, L1 to L4 in `doc/design_review.rst`);
-- run 24, the first 90 MHz build, reached GDS: sign-off's timing missed setup
-  by 0.035 ns at ss and read 5.557 ns of mean clock latency against 5.0 ns,
-  since the sample stream's front, held at the west edge, took the always-on
-  tree there (`runs/r24_first_90mhz_build.rst`);
-- run 25 held only the output registers: its tree came out 0.7 ns earlier
-  (branch means 4.99 to 5.39 ns at the tree stage) and it routed with setup
-  at -0.000 ns after the post-route repair, but its clock trim stopped on
-  congested guides in the channel under `u_sv3` (`runs/r25_second_90mhz_build.rst`);
-- run 26 kept logic out of that channel with a soft blockage (the flow on
-  main): global routing no longer overflowed, but the tree came out 0.4 ns
-  later than run 25's and the clock trim stopped in the resizer, which needs
-  a global route for each net it changes while it repairs on extracted wires
-  (`runs/r26_south_channel.rst`).
-
-Open for release 1.2: a 90 MHz build through sign-off, the own checks and
-the hand-off set; a clock trim whose repair does not depend on global routes
-of the nets it changes; the clock latency against 5.0 ns, which moved by
-0.4 ns between runs 25 and 26 since the tree stage's slew passes leave up to
-six of 27 slow clock nets after three passes; the idle clock power
-against 1.22 mW (release 1.1's netlist reads 1.717 mW at 90 MHz, 1.714 mW of
-it always-on); the release records, the integration notes for both grades
-and a `--record` run. The integration notes and the specification's
-implementation figures still describe release 1.1.
+  beside it, and `make power` gives the clock network by tree level;
+- runs 24 to 28 are the builds on the way (`runs/r24_first_90mhz_build.rst`
+  to `runs/r28_third_90mhz_build.rst`): the tree's latency against 5.0 ns,
+  congestion in the channel under `u_sv3`, the clock trim's repair, and, in
+  run 28, the first whole sign-off run at 90 MHz, which led to the timing
+  ECO stage (`make eco`) and to the `dec_valid` flip-flop's clock.
 
 ## Status
 
 Closed: the specification, interface and review tables; the reference model
-and cases; the full-size RTL, frozen; the testbench with twelve runs, now
-locked; constraints for both modes; the flow from synthesis through routing,
-three post-route stages that extract their parasitics as sign-off does, fill
-and GDS; the hand-off set; `make signoff`; releases 1.0 and 1.1. On the
-routed block of run 22 every sign-off check passes under the release bars,
-and every own check passes: utilization and outline with the boundary, cell
-listing, clock-gated share, clock skew and port registers, scan shift,
-four-state reset, idle and per-macro power. The review of release 1.0 (I1 to
-I4 in `doc/design_review.rst`) is closed by release 1.1, apart from what is
-listed below.
+and cases; the full-size RTL; the testbench with twelve runs, locked;
+constraints for both modes and both grades; the flow from synthesis through
+routing, four post-route stages that extract their parasitics as sign-off
+does (post-route repair, clock trim, electrical repair, timing ECO), fill
+and GDS; the hand-off set; `make signoff`; releases 1.0, 1.1 and 1.2. On
+the routed block of run 29 every sign-off check passes under the release
+bars at 90 MHz, and every own check passes. The review of release 1.1 (L1
+to L4 in `doc/design_review.rst`) is closed by release 1.2 apart from L2.
 
 What stays thin or open:
 
-- the clock network draws 1.43 mW in idle against release 1.0's 1.02 mW.
-  The root gate's registers hang on region copies of it, which sit on
-  the always-on tree, so that tree now reaches across the die and runs in
-  idle. Idle power is 4.02% of full load against the 15% limit;
-- hold at ff is +0.061 ns;
-- the cross-clock paths hold 0.25 ns of port skew either way with 0.078 ns
-  (into `cfg_clk`) and 0.105 ns (into `clk`) to spare at ff;
-- sign-off's port skew is 0.303 ns of its 0.5 ns limit, on the core reset
-  synchronizer's second stage (release 1.0: 0.182 ns); the own check, which
-  counts the port registers of the data interfaces, reads -0.132 ns at ss;
-- the root gate's enable logic is moved beside the gate by the clock-tree
-  stage after placement (`runs/r20_root_gate_enable.rst`), since the placer
-  times ideal clocks and cannot see that the gate's check comes 4 ns early;
+- the idle clock network draws 1.91 mW against the 1.22 mW aim of review
+  finding L2, 1.907 mW of it in the always-on part (both ports' trees up to
+  the gates, the configuration tree with its balancing chain, the ungated
+  port and reset registers). Idle power is 4.48% of full load against the
+  15% limit;
+- setup at ss is +0.054 ns, on `dec_ready` into the output stream; the
+  timing ECO stage sized 19 cells on those paths;
+- hold at ff is +0.083 ns, and the paths between the clocks keep 0.119 ns
+  (into `cfg_clk`) and 0.168 ns (into `clk`) at ff on top of 0.25 ns of
+  port skew either way;
+- the tree stage's latency depends on placement: its latest branch moved by
+  0.46 ns between runs 25 and 26, and its slew passes leave up to seven slow
+  clock nets after three passes (`runs/r27_tree_trials.rst`); run 29's
+  sign-off latency is 4.742 ns against 5.0 ns;
+- release 1.2 was built from a clean clone of 0fac59c brought forward to
+  8d58162, with every stage's inputs equal by their content stamps; a fresh
+  clone of 8d58162 was not built from the start;
+- `make power`'s clock network by level must add up to the timer's clock
+  group within 2%; that check has not been seen to fail;
 - the post-route stages catch a cell left without pin access (DRT-1231, run
   17) by moving it and routing again; on run 17's database the second
   routing started from 21,911 violations and was not run to the end, so that
-  path is not shown to converge. Runs 19 to 22 did not need it;
+  path is not shown to converge. Runs 19 to 29 did not need it;
 - the macro paths and macro power rest on the SRAMs' typical view only, so
   sign-off marks them as estimates;
 - a sector whose true start lies too far from the programmed `START` can
@@ -203,6 +180,7 @@ outline used here. Later RTL changes need a reason from a report, a review or
 a failing test. The 90 MHz changes (handshake output registers, the
 best-state search's compare order and the output stream's busy register)
 each have theirs in `runs/r23_90mhz_failures.rst` and
-`runs/r24_first_90mhz_build.rst`. The instance count stays above the planned 37,000 at the
+`runs/r24_first_90mhz_build.rst`, and the valid flip-flop's clock in
+`runs/r28_third_90mhz_build.rst`. The instance count stays above the planned 37,000 at the
 smallest accepted P. Known limits of the algorithm and of the tests are
 listed in `doc/design_review.rst` and `runs/`.
