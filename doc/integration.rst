@@ -38,34 +38,56 @@ differ.
 Note that the 75 MHz grade is not signed off on its own. ``make handoff``
 times the signed-off 90 MHz database a second time with the 75 MHz periods
 and writes that grade's constraints and worst-path reports beside the 90 MHz
-ones. The other sign-off checks (layout, electrical, power, simulation) were
-run at 90 MHz only. Scan shift runs at 25 MHz in both grades, so the
-``shift`` files serve both, and so do the Liberty models, which hold only the
-block's own arcs.
+ones. Every other check of sign-off and of the project's own scripts ran on
+the 90 MHz constraints and workload only.
+Scan shift runs at 25 MHz in both grades, so the ``shift`` files serve both,
+and so do the Liberty models, which hold only the block's own arcs.
 
-The release 1.2 figures are not yet in these notes, because its release run
-has not finished. The figures below are release 1.1's, from run 22 (commit
-2a2dbc1, a clean checkout built and signed off at 75 MHz), and each table
-says so. They show what each figure looks like, but they are not release
-1.2's and must not be used for it. Release 1.2 keeps release 1.1's outline,
-pins, power grid and macros, and its clock tree and port registers are new
-(see *Changes from release 1.1*).
+The figures come from run 29, the release run of release 1.2 (commit
+RELEASE_COMMIT). Run 29 is a clean clone of commit 0fac59c, brought forward
+to the release commit, on which ``make signoff`` passed sign-off and built the
+hand-off set. Each figure is given once, in a table or sentence that names
+its source. The sources are sign-off's own run (``build/signoff/kvtr_engine``,
+``report.json``), the hand-off set, and the commands named beside the
+figures. ``python3 scripts/integration_figures.py`` prints every figure here
+that a build holds, for both grades.
 
-Each figure is given once, in a table that names its source. The sources are
-sign-off's own run (``build/signoff/kvtr_engine``, ``report.json``), the
-hand-off set, and the commands named beside the figures.
-``python3 scripts/integration_figures.py`` prints every figure here that a
-build holds, for both grades.
+.. list-table::
+   :header-rows: 1
+
+   * - Grade and mode (run 29, hand-off timing reports)
+     - ss setup / hold (ns)
+     - tt setup / hold (ns)
+     - ff setup / hold (ns)
+   * - 90 MHz, ``func``
+     - 0.054 / 0.374
+     - 1.867 / 0.161
+     - 2.602 / 0.083
+   * - 75 MHz, ``func``
+     - 2.276 / 0.374
+     - 4.089 / 0.161
+     - 4.642 / 0.083
+   * - ``shift``, both grades
+     - 14.095 / 0.407
+     - 16.712 / 0.177
+     - 17.734 / 0.083
+
+The 90 MHz figures are the same as sign-off's own (``report.json``, run 29).
+At 75 MHz two paths share the worst setup slack at ss, one from
+``dec_ready`` and one from ``clk`` to ``cfg_clk`` (``timing/75mhz_func_slow.rpt``).
+Hold is the same as at 90 MHz, because hold checks compare the same edges in
+both grades.
 
 Hand-off set
 ------------
 
 ``make handoff`` writes the set into ``build/kvtr_engine/handoff/``, each
 file from the final database and its three extractions. ``SHA256SUMS`` in the
-same folder lists every file. The GDS is the one that sign-off judged (the
-same SHA-256 as in its ``report.json``). Nothing of the set is committed except
-the release run's cell listing and short excerpts of its timing and power
-reports, which ``scripts/release_record.py`` writes into ``runs/``.
+same folder lists every file, 39 in run 29. The GDS is the one that
+sign-off judged (the same SHA-256 as in its ``report.json``). Nothing of the
+set is committed except the release run's cell listing and short excerpts of
+its timing and power reports, which ``scripts/release_record.py`` writes into
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -128,15 +150,18 @@ nearest the clock's mean arrival. ``func.sdc`` takes its core period from
 for the 75 MHz files. The hand-off files state the same budgets as plain
 numbers. ``scripts/handoff_sdc.tcl`` measures each clock's mean arrival at
 the corner, adds it to each input budget and takes it off each output budget.
-At the slow corner of run 22, for example, the 5.3 ns input budget of the
-sample stream became 5.3 + 4.521 = 9.821 ns after the ``clk`` port's edge.
-The script then times the written file in a second session and compares
-every port's slack with the flow's constraints. The two differ by the
-reference register's offset under the 5% derates (its late arrival in setup
-checks and its early one in hold checks, about 5% either side of the mean).
-In run 22 every port moved by exactly that offset, to within 0.0001 ns, in
-all six files. Each file's header names its database, extraction, mode,
-corner and clock periods and gives both means.
+At the slow corner of run 29, for example, the 5.3 ns input budget of the
+sample stream becomes 5.3 + 4.697 = 9.997 ns after the ``clk`` port's edge
+(``kvtr_engine_func_slow.sdc``). The script then times the written file in a
+second session and compares every port's slack with the flow's constraints.
+The two differ by the reference register's offset under the 5% derates (its
+late arrival in setup checks and its early one in hold checks, 0.235 ns
+either side of the mean for ``clk`` at ss in run 29). In run 29 every port
+moved by exactly that offset, to within 0.0001 ns, in all nine files, the
+three 75 MHz files included (``make handoff``). Each file's header names its
+database, extraction, mode, corner, grade and clock periods and gives both
+means. The 75 MHz files differ from the 90 MHz ones only in the periods, the
+reset bounds and the test ports' budgets, which follow the period.
 
 Each Liberty model is written in an OpenROAD session of its own, with only
 that corner's cell library and parasitics loaded. With several corners loaded
@@ -153,7 +178,7 @@ Outline and pins
 
 Pins are given by their centres from the block's lower left corner, as the
 abstract check prints them (``build/flow/reports/abstract_check.txt``, written
-by ``make handoff``). The figures below are release 1.1's (run 22).
+by ``make handoff``, run 29).
 
 .. list-table::
    :header-rows: 1
@@ -187,20 +212,22 @@ by ``make handoff``). The figures below are release 1.1's (run 22).
      - ``VPWR``, ``VGND``
      - see *Power grid*
 
-The outline was 2,587.2 um by 1,617.0 um in run 22, the same in the LEF and
-the DEF. Every pin lies inside the outline with its outer edge on it, in the
-LEF, the DEF and the GDS. The stream pins are 0.8 um long on met3, the south
-pins 0.485 um long on met2, and ``clk`` and ``cfg_clk`` 2 um long on met2.
-Both clock ports are ``USE CLOCK`` in the abstract. The abstract obstructs
-every layer over the outline and nowhere beyond it.
+The outline is 2,587.2 um by 1,617.0 um, the same in the LEF and the DEF
+(run 29). Every pin lies inside the outline with its outer edge on it, in the
+LEF, the DEF and the GDS. In the LEF of run 29 the stream pins are 0.8 um
+long on met3, the south pins 0.485 um long on met2, and ``clk`` and
+``cfg_clk`` 2 um long on met2. Both clock ports are ``USE CLOCK`` in the
+abstract. The abstract obstructs every layer over the outline and nowhere
+beyond it.
 
-The block's cells, wells and grid stay 9.9 um inside the outline. Its
+The block's cells, wells and grid stay 9.9 um inside the outline (GDS
+extents in the abstract check, run 29). Its
 signal wires keep 1 um from the outline, except where a pin's own wire comes
 in: the routing layers that run along each edge are obstructed in a 1 um
 strip beside it, and the layers that cross it end there only at a pin. The
-floorplan check holds every routed shape to this. In run 22, 223 wire shapes
-lay within 1 um of the outline, every one on a pin's own net within 2 um of
-that pin along the edge (``make check-final``).
+floorplan check holds every routed shape to this. In run 29, 269 wire shapes
+lie within 1 um of the outline, every one in its own pin's approach
+(``make check-final``).
 
 A copy therefore needs no halo. The chip keeps its own shapes outside the
 outline, a cell row ending at the block included, and its wires need no more
@@ -211,7 +238,7 @@ meets it from inside.
 
 ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot``, ``axi_awprot``,
 ``axi_wdata[31:24]`` and ``axi_wstrb[3]`` are not read inside the block and
-carry no load.
+carry no load (zero capacitance and no arcs in the models of run 29).
 
 Power grid
 ----------
@@ -219,7 +246,7 @@ Power grid
 The block's supplies are ``VPWR`` and ``VGND``. Its pins are its met5 straps,
 which run east to west across the core and alternate between the two nets.
 Below them, met4 straps and the met1 rails are internal. The straps below are
-release 1.1's (run 22, abstract check).
+from the abstract check of run 29.
 
 .. list-table::
    :header-rows: 1
@@ -260,19 +287,20 @@ points where the chip feeds them.
    :header-rows: 1
 
    * - Rail
-     - Static drop (release 1.1, run 22, sign-off, tt, 75 MHz)
+     - Static drop (run 29, sign-off, tt, 90 MHz)
      - Worst at
    * - ``VPWR``
-     - 0.229 mV (0.0127%)
+     - 0.274 mV (0.0152%)
      - ``u_sv3.u_mem``
    * - ``VGND``
-     - 0.234 mV (0.013%)
-     - ``clkreach_217519``
+     - 0.266 mV (0.0148%)
+     - ``u_sv2.u_mem``
 
 The specification allows 3% a rail, 54 mV at 1.8 V, shared between the
-block and the chip because their drops add. Release 1.1 took 0.23 mV of it,
-which left the rest to the chip's grid and to the straps themselves. At the
-full-load power of run 22 each copy drew 30.0 mA at 1.8 V.
+block and the chip because their drops add. The block takes 0.27 mV of it,
+which leaves the rest to the chip's grid and to the straps themselves. At the
+full-load power under *Power* each copy draws 35.9 mA at 1.8 V at 90 MHz.
+The drop at 75 MHz was not computed.
 
 Clocks
 ------
@@ -293,32 +321,34 @@ grades.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (release 1.1, run 22)
+   * - Corner (run 29)
      - ``clk`` mean (ns)
      - ``clk`` model range (ns)
      - ``cfg_clk`` mean (ns)
      - ``cfg_clk`` model range (ns)
    * - ss 1.60 V 100 C
-     - 4.521
-     - 2.720 to 4.611
-     - 4.613
-     - 4.322 to 4.477
+     - 4.697
+     - 3.064 to 4.750
+     - 4.742
+     - 4.425 to 4.605
    * - tt 1.80 V 25 C
-     - 2.503
-     - 1.481 to 2.636
-     - 2.632
-     - 2.476 to 2.552
+     - 2.598
+     - 1.670 to 2.669
+     - 2.702
+     - 2.524 to 2.618
    * - ff 1.95 V -40 C
-     - 1.660
-     - 0.974 to 1.747
-     - 1.738
-     - 1.643 to 1.694
+     - 1.722
+     - 1.101 to 1.765
+     - 1.789
+     - 1.676 to 1.733
 
-Means are from sign-off's ``clock_arrival`` figures, ranges from the
-rising-edge arcs of the three models. The lower end of the ``clk`` range is
-the SRAM clock pins, which stand on their own gates ahead of the register
-tree. A mean can exceed the model's upper end (``cfg_clk``), because the mean
-includes the ``clkbuf_8`` at the port and the model does not.
+Means are from sign-off's ``clock_arrival`` figures in ``report.json``,
+ranges from the rising-edge arcs of the three models. The lower end of the
+``clk`` range is the SRAM clock pins, which stand on their own gates ahead of
+the register tree. A mean can exceed the model's upper end (``cfg_clk``),
+because the mean includes the ``clkbuf_8`` at the port and the model does
+not. The ``clk`` mean moves by 2.97 ns between ss and ff, and the chip's tree
+must track that.
 
 The chip's tree must allow for this latency. Each copy's clock pins are
 sinks with the models' insertion delay, so the registers around a copy are
@@ -332,41 +362,52 @@ The block closes with ``cfg_clk`` anywhere from 0.25 ns before to 0.25 ns
 after ``clk`` at its pins, at every corner, in both modes and in both grades,
 because the constraints give those paths 0.25 ns of uncertainty on top of
 each clock's own. The slack that they keep beyond that is in the timing
-reports of the hand-off set (``make handoff``). Run 22 was built at 75 MHz,
-and the 90 MHz grade had no timing reports of its own then.
+reports of the hand-off set (``make handoff``, run 29).
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade and mode (release 1.1, run 22)
+   * - Grade and mode (run 29)
      - Corner
      - ``clk`` to ``cfg_clk`` setup / hold (ns)
      - ``cfg_clk`` to ``clk`` setup / hold (ns)
+   * - 90 MHz, ``func``
+     - ss
+     - 1.165 / 1.131
+     - 2.973 / 1.203
+   * - 90 MHz, ``func``
+     - tt
+     - 3.138 / 0.324
+     - 3.838 / 0.426
+   * - 90 MHz, ``func``
+     - ff
+     - 3.767 / 0.119
+     - 4.240 / 0.168
    * - 75 MHz, ``func``
      - ss
-     - 2.082 / 1.049
-     - 3.787 / 0.974
+     - 2.276 / 1.131
+     - 4.084 / 1.203
    * - 75 MHz, ``func``
      - tt
-     - 4.153 / 0.327
-     - 4.762 / 0.365
+     - 4.249 / 0.324
+     - 4.949 / 0.426
    * - 75 MHz, ``func``
      - ff
-     - 4.822 / 0.078
-     - 5.212 / 0.105
-   * - ``shift``
+     - 4.878 / 0.119
+     - 5.351 / 0.168
+   * - ``shift``, both grades
      - ss, tt, ff
-     - hold as in ``func``, setup over 15 ns
-     - hold as in ``func``, setup over 17 ns
+     - hold as in ``func``, setup at least 15.610
+     - hold as in ``func``, setup at least 17.418
 
 A ``cfg_clk`` port that rises after ``clk`` takes its lag from the hold of the
 paths into ``cfg_clk``, and one that rises first takes its lead from the hold
-of the paths into ``clk``. The hold checks are the same in both grades,
-because they compare the same edges. Run 22 supported ``cfg_clk`` at each
-copy's pins up to 0.328 ns after and 0.355 ns before ``clk`` (0.25 ns plus
-the hold slack at ff), each clock's own 50 ps of uncertainty kept. The chip
-divides ``cfg_clk`` through a flip-flop and its own tree, and must keep the
-two trees within that window at every corner.
+of the paths into ``clk``. The hold slack is the same in both grades, because
+the checks compare the same edges. Release 1.2 therefore supports ``cfg_clk``
+at each copy's pins up to 0.369 ns after and 0.418 ns before ``clk`` (0.25 ns
+plus the hold slack at ff in run 29), in both grades, each clock's own 50 ps
+of uncertainty kept. The chip divides ``cfg_clk`` through a flip-flop and its
+own tree, and must keep the two trees within that window at every corner.
 
 Port timing
 -----------
@@ -429,63 +470,73 @@ which an input must stay.
 .. list-table::
    :header-rows: 1
 
-   * - Ports (release 1.1, run 22)
+   * - Ports (run 29 models)
      - ss latest / hold (ns)
      - ff latest / hold (ns)
      - ss clock to output, max (ns)
      - ff clock to output, min (ns)
    * - ``smp_valid``, ``smp_data``, ``smp_first``, ``smp_last``
-     - -1.007 / 2.755
-     - -0.191 / 1.083
+     - -0.040 / 3.312
+     - 0.116 / 1.285
      -
      -
    * - ``smp_ready``
      -
      -
-     - 9.920
-     - 3.442
+     - 5.759
+     - 2.102
    * - ``dec_ready``
-     - -0.173 / 2.812
-     - 0.098 / 1.114
+     - 1.167 / 3.364
+     - 0.475 / 1.305
      -
      -
    * - ``dec_valid``, ``dec_data``, ``dec_first``, ``dec_last``
      -
      -
-     - 9.595
-     - 2.007
+     - 6.532
+     - 2.041
    * - AXI4-Lite inputs
-     - -1.256 / 3.362
-     - -0.214 / 1.324
+     - -0.365 / 3.516
+     - 0.072 / 1.383
      -
      -
    * - AXI4-Lite outputs
      -
      -
-     - 6.561
-     - 1.928
+     - 6.526
+     - 1.996
    * - ``scan_in``
-     - 0.932 / 3.139
-     - 0.600 / 1.231
+     - 1.336 / 3.319
+     - 0.724 / 1.301
      -
      -
    * - ``scan_out``
      -
      -
-     - 6.898
-     - 2.097
+     - 7.609
+     - 2.041
+   * - ``rst_n``, ``cfg_rst_n``
+     - 3.589 / none
+     - 1.427 / none
+     -
+     -
 
 Clock-to-output figures are interpolated at the load named above, over both
 output edges. A negative "latest" means that the input must arrive that long
 before the clock pin rises. The hold arcs are long because they carry the
-insertion delay. For example, in run 22 at ss ``smp_data`` had to stay until
-2.755 ns after the ``clk`` pin rose, and a front end clocked 4.521 ns after
-that pin, as *Clocks* asks, changed its outputs well after that.
+insertion delay. For example, at ss ``smp_data`` must stay until 3.312 ns
+after the ``clk`` pin rises. A front end clocked 4.697 ns after that pin, as
+*Clocks* asks, changes its outputs well after that. The resets have a setup
+arc to their synchronizers and no hold arc, since the constraints check no
+hold on them. ``scan_en`` and ``test_mode`` have no arc to a clock
+in the models, because ``func`` holds them by case analysis.
 
-The largest input capacitances in run 22's slow model were 90.3 fF on
-``axi_araddr[3]``, 71.8 fF on ``cfg_clk``, 68.7 fF on ``axi_araddr[2]``,
-60.8 fF on ``clk``, 33.3 fF on ``scan_en``, 32.3 fF on ``axi_wdata[5]`` and
-31.4 fF on ``test_mode``. Every other input was at most 26.7 fF.
+The largest input capacitances in the slow model of run 29 are 61.0 fF on
+``cfg_clk``, 59.5 fF on ``axi_wdata[11]``, 52.1 fF on ``clk``, 49.8 fF on
+``axi_wdata[6]``, 42.1 fF on ``test_mode``, 41.0 fF on ``axi_wdata[5]``,
+38.9 fF on ``axi_wstrb[0]``, 35.8 fF on ``scan_en``, 35.2 fF on
+``axi_wdata[7]`` and 34.3 fF on ``axi_wdata[9]``. Every other input is at
+most 34.3 fF.
 
 Resets
 ------
@@ -537,16 +588,15 @@ Test
 
 ``scan_en`` and ``test_mode`` must be held low in functional use. The block
 holds eight scan chains, chain n running from ``scan_in[n]`` to
-``scan_out[n]``. In release 1.1 chains 0 and 1 held 240 flip-flops and chains
-2 to 7 held 239 (``build/flow/reports/scan_chains.txt``, run 22). Release
-1.2 has more flip-flops, so its lengths differ.
+``scan_out[n]``. Chains 0 and 1 hold 241 flip-flops and chains 2 to 7 hold
+240, 1,922 in all (``build/flow/reports/scan_chains.txt`` and
+``make check-final``, run 29).
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high and both resets
 high, and drives one clock of 25 MHz or slower into ``clk`` and ``cfg_clk``
-in phase. One clock for each flip-flop of the longest chain loads or unloads
-every chain. Some chains pass from ``cfg_clk`` to ``clk`` flip-flops without
-lock-up latches, so the window between the two ports under *Clocks* holds in
-shift too. Capture cycles, in which the tester may pulse a reset, are not a
+in phase. 241 clocks load or unload every chain. Some chains pass from
+``cfg_clk`` to ``clk`` flip-flops without lock-up latches, so the window
+between the two ports under *Clocks* holds in shift too. Capture cycles, in which the tester may pulse a reset, are not a
 sign-off mode of the block.
 
 Power
@@ -556,49 +606,52 @@ Power is measured at tt 1.80 V 25 C with the activity of the testbench's
 sustained workload run on the routed netlist. Full load is the window of
 back-to-back sectors, idle the 2,000 cycles after it with both clocks running
 and no traffic. The macros' power rests on their typical-only Liberty, so
-every figure that includes a macro is an estimate. Release 1.2 measures power
-at 90 MHz only, and the 75 MHz grade has no power run of its own. The
-figures below are release 1.1's at 75 MHz.
+every figure that includes a macro is an estimate. Power was measured at
+90 MHz only. The 75 MHz grade has no power run of its own, so no power figure
+is given for it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.1, run 22, 75 MHz)
+   * - Figure (run 29, 90 MHz)
      - One copy
      - Source
    * - full load, whole block (estimate)
-     - 54.05 mW, of it 15.40 mW in the macros
+     - 64.55 mW, of it 18.47 mW in the macros
      - sign-off
    * - full load, standard cells
-     - 38.03 mW
+     - 45.30 mW
      - ``make power``
    * - idle, standard cells
-     - 1.528 mW, 4.02% of full load (limit 15%)
+     - 2.030 mW, 4.48% of full load (limit 15%)
      - ``make power``
    * - idle, whole block (estimate)
-     - 1.604 mW
+     - 2.106 mW
      - ``make power``
    * - clock network, full load / idle
-     - 8.983 / 1.431 mW
+     - 11.277 / 1.910 mW
+     - ``make power``
+   * - clock network, always-on part (no gate above it), full load / idle
+     - 2.041 / 1.907 mW
      - ``make power``
 
 .. list-table::
    :header-rows: 1
 
-   * - Macro (estimate, release 1.1, run 22)
+   * - Macro (estimate, run 29, 90 MHz)
      - Full load (mW)
      - Idle (mW)
    * - ``u_sv0.u_mem`` to ``u_sv4.u_mem``
-     - 2.661 each
+     - 3.191 each
      - 0.0095 each
    * - ``u_sb0.u_mem``
-     - 0.819
+     - 0.981
      - 0.0095
    * - ``u_sb1.u_mem``
-     - 0.851
+     - 1.020
      - 0.0095
    * - ``u_ro.u_mem``
-     - 0.364
+     - 0.434
      - 0.0095
 
 ``make power`` runs on the final netlist (``final.v``) with its nominal
@@ -606,10 +659,10 @@ extraction (``final.nom.spef``), and its report is ``kvtr_engine_power.txt``
 in the hand-off set. The specification allows 4 mW a macro. The clock network
 is the timer's clock group: the tree's buffers, delay cells and clock gates
 with the switching of every clock net, register clock pins included. The
-registers' own internal clock power stays with the sequential cells. When all
-eight copies idle, the root clock gates close, and the always-on branch, the
-region copies of the root gate on it, the configuration interface and leakage
-draw power.
+registers' own internal clock power stays with the sequential cells. Eight
+copies draw about 516 mW at full load and 16.8 mW in idle at 90 MHz. When
+all eight idle, the root clock gates close, and the always-on branch with the
+root gate's copies, the configuration interface and leakage draw power.
 
 Conditions of use
 -----------------
@@ -663,18 +716,42 @@ Changes from release 1.1
 ------------------------
 
 A chip that placed release 1.1 can place release 1.2 in the same spot. The
-outline, pins, power grid, macros and interface are unchanged. What changes
-for the chip:
+outline, pins, power grid, macros and interface are unchanged (abstract check
+of run 29 against that of run 22). What changes for the chip is the 90 MHz
+grade with its clock periods, hand-off constraints and reports for both
+grades, a new clock tree, and the handshake outputs. ``smp_ready`` and
+``dec_valid`` now leave from flip-flops of their own beside their pins on the
+free core clock, so their clock-to-output arcs are much shorter, while their
+edges after a reset are as before. The figures of release 1.1 below are
+given only for comparison and must not be used for release 1.2.
 
-- the 90 MHz grade with its clock periods, and hand-off constraints and
-  reports for both grades;
-- the clock tree, which was built again, so the insertion delay and the
-  window between the two clock ports must be taken from release 1.2's
-  figures;
-- ``smp_ready`` and ``dec_valid``, which now leave from flip-flops of their
-  own beside their pins on the free core clock, so their clock-to-output arcs
-  differ (their edges after reset are as before);
-- the scan chain lengths.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 22, built at 75 MHz)
+     - Release 1.2 (run 29, built at 90 MHz)
+   * - ``clk`` mean arrival at ss
+     - 4.521 ns
+     - 4.697 ns
+   * - ``cfg_clk`` window at the pins, after / before ``clk``
+     - 0.328 / 0.355 ns
+     - 0.369 / 0.418 ns
+   * - ``smp_ready`` clock to output, ss max
+     - 9.920 ns
+     - 5.759 ns
+   * - decision outputs clock to output, ss max
+     - 9.595 ns
+     - 6.532 ns
+   * - full load, whole block (estimate)
+     - 54.05 mW at 75 MHz
+     - 64.55 mW at 90 MHz
+   * - idle, standard cells
+     - 1.528 mW at 75 MHz
+     - 2.030 mW at 90 MHz
+   * - scan chains
+     - 239 and 240 flip-flops a chain
+     - 240 and 241 flip-flops a chain
 
 Renewing the figures
 --------------------
@@ -704,5 +781,7 @@ where each comes from.
      - ``build/flow/reports/scan_chains.txt``, ``make place``
    * - wire shapes near the outline
      - ``make check-final``, printed only
+   * - port offsets of the hand-off constraints
+     - ``make handoff``, printed only
    * - tolerated start error
      - ``python3 model/gen_cases.py --start-error --rate R``
