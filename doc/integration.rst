@@ -44,7 +44,7 @@ Scan shift runs at 25 MHz in both grades, so the ``shift`` files serve both,
 and so do the Liberty models, which hold only the block's own arcs.
 
 The figures come from run 29, the release run of release 1.2 (commit
-RELEASE_COMMIT). Run 29 is a clean clone of commit 0fac59c, brought forward
+8d58162). Run 29 is a clean clone of commit 0fac59c, brought forward
 to the release commit, on which ``make signoff`` passed sign-off and built the
 hand-off set. Each figure is given once, in a table or sentence that names
 its source. The sources are sign-off's own run (``build/signoff/kvtr_engine``,
