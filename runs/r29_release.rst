@@ -18,6 +18,27 @@ SIGNOFF PASS with nothing open. The release run's cell listing is in
 ``r29_release_cells.txt`` and excerpts of its timing and power reports in
 ``r29_release_excerpts.txt``.
 
+Release bars
+------------
+
+``signoff run signoff/kvtr_engine.toml --release`` (what ``make release``
+runs) judged run 29's build from the project's checkout at commit 8d58162,
+where the lock is compared. It took about 20 minutes:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 643 s
+    PASS  drc          3 of 3 items passed, 1103 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kvtr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lines above are a selection; every one of the 30 checks passed, and
+``report.json`` says ``"release": true`` with nothing in ``not_run``. The
+same run from the clone, where no lock lies beside it, gave 29 passed with
+the lock not applicable. ``signoff/pending`` is empty.
+
 Stages
 ------
 
