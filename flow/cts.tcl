@@ -185,9 +185,13 @@ detailed_placement
 foreach gate [concat $root $root_copies] {
   $gate setPlacementStatus FIRM
 }
+# The clock buffers are kept from the resizer in every stage (Clock buffers and inverters, in the
+# shared set-up), so they are released for the builder alone.
+unset_dont_use [clock_cells]
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay
+set_dont_use [clock_cells]
 foreach gate [concat $root $root_copies] {
   $gate setPlacementStatus PLACED
 }

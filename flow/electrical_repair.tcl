@@ -70,28 +70,23 @@ proc slow_nets {level} {
 }
 
 # Stronger cells of the driver's own function, smallest first: the same name with a higher drive
-# number, and for a buffer the clock buffers as well. The filtered libraries hold only the
-# cell list's cells.
+# number. The filtered libraries hold only the cell list's cells, and the clock buffers are kept
+# from the resizer (Clock buffers and inverters, in the shared set-up), so a data net's driver
+# never becomes a clock buffer; a net that its own family cannot serve gets a buffer below.
 proc stronger_cells {master} {
   if {![regexp {^(sky130_fd_sc_hd__)(.*)_(\d+)$} $master -> prefix base size]} {
     return {}
   }
-  set bases [expr {$base in {buf clkbuf} ? {buf clkbuf} : [list $base]}]
   set cells {}
-  foreach family $bases {
-    foreach cell [get_lib_cells -quiet */${prefix}${family}_*] {
-      set name [get_name $cell]
-      if {![regexp "^${prefix}${family}_(\\d+)\$" $name -> drive]} {
-        continue
-      }
-      if {[get_property $cell dont_use] || [dict exists $cells $name]} {
-        continue
-      }
-      if {$family eq $base && $drive <= $size} {
-        continue
-      }
-      dict set cells $name [get_property $cell area]
+  foreach cell [get_lib_cells -quiet */${prefix}${base}_*] {
+    set name [get_name $cell]
+    if {![regexp "^${prefix}${base}_(\\d+)\$" $name -> drive]} {
+      continue
     }
+    if {[get_property $cell dont_use] || [dict exists $cells $name] || $drive <= $size} {
+      continue
+    }
+    dict set cells $name [get_property $cell area]
   }
   return [dict keys [lsort -real -stride 2 -index 1 $cells]]
 }

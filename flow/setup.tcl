@@ -27,6 +27,16 @@ proc restrict_cells {} {
   close $fp
   lappend names sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   set_dont_use [get_lib_cells -quiet $names]
+  set_dont_use [clock_cells]
+}
+
+# Clock buffers and inverters
+# They serve the clock network only. The cell list removes every logic cell and buffer of drive
+# 12 or 16 but keeps the clock buffers, so a resizer that took a clock buffer for a data buffer
+# would bring drive 16 back onto data nets. Every stage keeps them from the resizer's sizing and
+# buffering; the clock-tree builder and the flow's own clock procedures name them explicitly.
+proc clock_cells {} {
+  get_lib_cells -quiet {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_* */sky130_fd_sc_hd__clkinvlp_*}
 }
 
 # Constraints

@@ -8,6 +8,8 @@ file mkdir $reports [file dirname $::env(SYNTH_NETLIST)]
 
 # Platform cells that no flow uses: multi-supply and probe cells
 set dont_use [list sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*]
+# Clock buffers and inverters serve the clock network only; no data net is mapped onto them.
+lappend dont_use sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_*
 set fp [open $::env(DONT_USE)]
 lappend dont_use {*}[read $fp]
 close $fp

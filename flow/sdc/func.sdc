@@ -68,9 +68,15 @@ set_timing_derate -late -cell_check 1.98 [get_lib_cells */sky130_sram_1kbyte_1rw
 set_timing_derate -late -cell_check 1.98 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
-# A check that shrinks only helps, so the early checks are raised by the same 10% instead.
-set_timing_derate -early -cell_check 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -early -cell_check 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+# Every hold check in the macros' view is negative (-0.056 ns, hold_rising on every input), so an
+# early check derate above one would ease it and one below one would tighten it only by a tenth
+# of 56 ps. The early checks keep the library's figure (derate 1.0), and the macros' clock pins
+# carry 0.11 ns of hold uncertainty in place of the clocks' 0.05 ns: each macro hold requirement
+# is -0.056 + 0.11 = +0.054 ns, 0.06 ns stricter than the library's figure with the clocks'
+# uncertainty alone, which covers more than the 10% that a typical-only view asks for.
+set_timing_derate -early -cell_check 1.0 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early -cell_check 1.0 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set_clock_uncertainty -hold 0.11 [get_pins {*u_mem/clk0 *u_mem/clk1}]
 
 # Slew limit
 # The SRAMs' Liberty limits their address and mask pins to 0.04 ns, which no cell meets and
