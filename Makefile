@@ -73,9 +73,13 @@ $(BUILD)/views/%.lef: $(WORK)/sram/done
 	cp $(WORK)/sram/$*.lef $@
 
 # Macro derate against the standard cells' slow-to-typical ratio
-derate: $(WORK)/lib/dont_use.txt
+# and every macro setup and hold check at least as strict as the macros' Liberty, in both modes
+# and in the hand-off constraints once they exist
+derate: $(WORK)/lib/dont_use.txt $(WORK)/sram/done
 	python3 scripts/macro_derate.py --slow $(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib \
-	  --typical $(WORK)/lib/sky130_fd_sc_hd__tt_025C_1v80.kvtr.lib --sdc flow/sdc/func.sdc flow/sdc/shift.sdc
+	  --typical $(WORK)/lib/sky130_fd_sc_hd__tt_025C_1v80.kvtr.lib \
+	  --sdc flow/sdc/func.sdc flow/sdc/shift.sdc $(wildcard $(HANDOFF)/*.sdc) \
+	  --macro-lib $(foreach sram,$(SRAMS),$(WORK)/sram/$(sram)_TT_1p8V_25C.lib)
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -290,7 +294,7 @@ check-floorplan: $(BUILD)/3_place.odb
 # Restricted cell list on the placed netlist
 LISTING_ARGS = --top $(DESIGN) --lib $(WORK)/lib/sky130_fd_sc_hd__ss_100C_1v60.kvtr.lib \
   --dont-use $(WORK)/lib/dont_use.txt --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-  --macro $(SRAMS)
+  --macro $(SRAMS) --macro-lib $(foreach sram,$(SRAMS),$(WORK)/sram/$(sram)_TT_1p8V_25C.lib)
 listing: $(BUILD)/3_place.odb
 	@mkdir -p $(WORK)/reports
 	python3 scripts/cell_listing.py $(BUILD)/3_place.v $(LISTING_ARGS) \
@@ -342,8 +346,8 @@ early: $(BUILD)/3_place.odb $(SRAM_LEF_COPIES)
 
 # Continuous integration
 # The sign-off checks on the RTL and the flow up to placement share nothing, so they run side
-# by side: eight sign-off jobs and the flow's four threads. The four checks of the placed
-# database only read it, so they run side by side too.
+# by side: eight sign-off jobs and the flow's four threads. The checks of the placed database
+# and the constraints only read their inputs, so they run side by side too.
 SIGNOFF_JOBS ?= 8
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-checks ci-flow
@@ -354,19 +358,20 @@ ci-checks:
 
 ci-flow:
 	$(MAKE) place
-	$(MAKE) --no-print-directory -j 4 --output-sync=target check-floorplan early listing gated-share
+	$(MAKE) --no-print-directory -j 5 --output-sync=target check-floorplan early listing gated-share derate
 
 # Sign-off
 # Everything from a clean checkout to GDS, then the whole sign-off run, the project's own checks
-# and the hand-off set, which takes the power check's report. Each is run whatever the others
-# gave, and any failure fails the target.
+# and the hand-off set, which takes the power check's report, then the macro derates, which
+# read the hand-off constraints too. Each is run whatever the others gave, and any failure fails
+# the target.
 OWN_CHECKS := check-final listing-final gated-share-final clock-skew-final scan-shift reset-x power
 # The loop calls make through a variable of its own, so that make -n prints it and runs nothing.
 EACH_CHECK = $(MAKE) --no-print-directory
 signoff: $(BUILD)/final.gds $(FINAL_SPEFS) $(SRAM_LEF_COPIES)
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || failed="signoff"; \
-	for check in $(OWN_CHECKS) handoff; do $(EACH_CHECK) $$check || failed="$$failed $$check"; done; \
+	for check in $(OWN_CHECKS) handoff derate; do $(EACH_CHECK) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi
 
 # The release bars: the whole sign-off run again with every goal a bar and nothing allowed to

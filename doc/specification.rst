@@ -511,11 +511,22 @@ LEF, GDS and decks are used unchanged. Removed are:
 - every logic cell, buffer and inverter of drive 12 or 16, clock inverters
   included.
 
-Clock buffers (``clkbuf``) and clock gates of every drive stay. Delay cells
-(``dlygate``, ``dlymetal``, ``clkdlybuf``) stay, since none has a drive of 12
-or 16. A second script lists every instance of the final routed netlist by
-cell, including every buffer, clock and hold cell that the tools add, and
-fails on any cell outside the list.
+Clock buffers (``clkbuf``) and clock gates of every drive stay, for the clock
+network only. Synthesis and every resizing and repair step of the flow have the
+clock buffers and inverters as don't-use cells, and only the clock-tree stage
+and the flow's own clock procedures place them, so the wide data nets become
+trees of buffers of drive 8 or less. Delay cells (``dlygate``, ``dlymetal``,
+``clkdlybuf``) stay, since none has a drive of 12 or 16.
+
+A second script lists every instance of the final routed netlist by cell,
+including every buffer, clock and hold cell that the tools add, and fails on
+any cell outside the list. It also traces the clock nets from ``clk`` and
+``cfg_clk`` through buffers, inverters and clock gates to every register and
+macro clock pin, and fails unless it reaches every clock pin. Every clock
+buffer, clock inverter and clock delay buffer whose output is not a clock net
+is listed by drive, and one of drive 12 or 16 fails the listing. A clock
+buffer whose input is a clock net and whose output drives nothing is a
+balancing load of the tree builder and is listed apart.
 
 Floorplan
 ---------

@@ -579,6 +579,49 @@ as the Makefile sets them:
    VIEW_MODE=func VIEW_CORNER=slow openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl
    KVTR_CLK_PERIOD=13.333 VIEW_MODE=func VIEW_CORNER=slow openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl
 
+Cell listing
+------------
+
+``scripts/cell_listing.py`` lists every leaf instance of a flat netlist by
+cell and by kind, and fails on a cell that is excluded from the restricted
+list or unknown to the filtered Liberty and the kit's LEF. ``make listing``
+runs it on the placed netlist, ``make listing-final`` on the routed one, and
+the hand-off set keeps the listing of the netlist with fill and taps.
+
+The script then traces the clock nets. It starts at ``clk`` and ``cfg_clk``
+and follows every net through cells of one input (buffers, inverters and
+delay cells) and through the clock gates, reading pin directions and clock
+pins from the filtered Liberty and the macros' Liberty (``--macro-lib``). A
+clock pin of a register or macro ends the trace. The report gives the clock
+pins reached against every connected clock pin, and a clock pin that is not
+reached fails the listing, since the trace would then miss part of the
+network. Every clock buffer, clock inverter and clock delay buffer whose output
+is not on a clock net is counted by drive, and one of drive 12 or 16 fails.
+Clock buffers whose input is a clock net and whose output drives nothing are
+the tree builder's balancing loads and are counted apart. Clock nets that
+reach a data pin are printed but do not fail.
+
+A pass ends in the line ``PASS: 0 of N instances outside the restricted list,
+no clock cell of drive 12 or 16 on a data net``, which the release record
+requires.
+
+Macro derates
+-------------
+
+``scripts/macro_derate.py`` measures the median slow-to-typical delay ratio of
+the standard cells, which the macros' late derate must cover with 10% to
+spare, and checks each constraint file's late cell derate on both macros
+against it. With ``--macro-lib`` it reads every setup and hold value of the
+macros' Liberty and works out each check as the constraint file makes it:
+a setup value times the late check derate, and a hold value times the early
+check derate plus the hold uncertainty at the macro's clock pin (a
+``set_clock_uncertainty -hold`` on pins matching ``u_sram.u_mem/clk0`` or
+``clk1`` replaces the clocks' own). A check that ends up easier than the
+library's value, with the clocks' hold uncertainty for a hold check, fails.
+``make derate`` runs it on both modes' constraints and, once the hand-off set
+exists, on every hand-off constraint file. CI runs it beside the checks of the
+placed database.
+
 Endpoint classes
 ----------------
 

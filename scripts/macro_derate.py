@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
-"""Measure the standard cells' slow-to-typical delay ratio, the base of the SRAM macros' late derate."""
+"""Measure the standard cells' slow-to-typical delay ratio, the base of the SRAM macros' late derate,
+and check that the constraints make every macro setup and hold check at least as strict as the
+macros' Liberty."""
 
 import argparse
+import fnmatch
 import re
 import statistics
 import sys
@@ -67,12 +70,109 @@ def axis(text):
     return [float(v) for v in text.split(",")]
 
 
+def groups(text, name):
+    """Bodies of the groups called name in text, nested ones included."""
+    found = []
+    for match in re.finditer(r"\b%s\s*\([^)]*\)\s*\{" % name, text):
+        depth, index = 1, match.end()
+        while depth:
+            brace = re.compile(r"[{}]").search(text, index)
+            if brace is None:
+                raise ValueError(f"unbalanced group {name}")
+            depth += 1 if brace.group() == "{" else -1
+            index = brace.end()
+        found.append(text[match.end():index - 1])
+    return found
+
+
+def macro_checks(path):
+    """{cell: [(timing_type, related_pin, value)]} of every setup and hold constraint value."""
+    text = re.sub(r"/\*.*?\*/", " ", Path(path).read_text(), flags=re.S)
+    found = {}
+    for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+        body = groups(text[match.start():], "cell")[0]
+        for timing in groups(body, "timing"):
+            kind = re.search(r"timing_type\s*:\s*\"?(\w+)", timing)
+            related = re.search(r"related_pin\s*:\s*\"?(\w+)", timing)
+            if not kind or not re.match(r"(setup|hold)_", kind.group(1)):
+                continue
+            for table in re.findall(r"values\s*\(([^)]*)\)", timing):
+                for value in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", table):
+                    found.setdefault(match.group(1), []).append(
+                        (kind.group(1), related.group(1) if related else "", float(value)))
+    return found
+
+
+def sdc_settings(path, instance):
+    """Check derates by macro and side, the clocks' hold uncertainty and the hold uncertainty
+    that applies at each macro clock pin, from one SDC file."""
+    text = Path(path).read_text()
+    derates = {}
+    for side, value, cell in re.findall(
+            r"set_timing_derate\s+-(early|late)\s+-cell_check\s+([\d.]+)\s+\[get_lib_cells\s+\*/(\w+)\]", text):
+        derates[(cell, side)] = float(value)
+    clock_hold = re.findall(r"set_clock_uncertainty\s+-hold\s+([\d.]+)\s+\[all_clocks\]", text)
+    pin_hold = []
+    for value, patterns in re.findall(
+            r"set_clock_uncertainty\s+-hold\s+([\d.]+)\s+\[get_pins\s+\{?([^\]}]*)\}?\]", text):
+        pin_hold.extend((pattern, float(value)) for pattern in patterns.split())
+    return derates, float(clock_hold[-1]) if clock_hold else None, pin_hold
+
+
+def check_macros(sdc_files, macro_libs, instance):
+    """Each macro check as the constraints make it, against the Liberty's figure: a hold check
+    with the clocks' own hold uncertainty, a setup check as it stands."""
+    failed = False
+    checks = {}
+    for path in macro_libs:
+        checks.update(macro_checks(path))
+    if not checks:
+        print("FAIL: no setup or hold check in the macros' Liberty")
+        return True
+    for sdc in sdc_files:
+        derates, clock_hold, pin_hold = sdc_settings(sdc, instance)
+        if clock_hold is None:
+            print(f"FAIL: {sdc} sets no hold uncertainty on all clocks")
+            failed = True
+            continue
+        for cell, values in sorted(checks.items()):
+            early = derates.get((cell, "early"), 1.0)
+            late = derates.get((cell, "late"), 1.0)
+            worst = {}
+            for kind, related, value in values:
+                if kind.startswith("hold"):
+                    margin = clock_hold
+                    for pattern, uncertainty in pin_hold:
+                        if fnmatch.fnmatchcase(f"{instance}/{related}", pattern):
+                            margin = uncertainty
+                    library = value + clock_hold
+                    effective = early * value + margin
+                else:
+                    library = value
+                    effective = late * value
+                side = kind.split("_")[0]
+                slack = effective - library
+                if side not in worst or slack < worst[side][0]:
+                    worst[side] = (slack, value, effective, library)
+            for side, (slack, value, effective, library) in sorted(worst.items()):
+                verdict = "ok" if slack >= -1e-9 else "FAIL"
+                failed |= slack < -1e-9
+                count = sum(1 for kind, _, _ in values if kind.startswith(side))
+                what = "hold requirement with uncertainty" if side == "hold" else "setup requirement"
+                print(f"{verdict}: {sdc} {cell}: {count} {side} values, worst library {value:+.4f} ns, "
+                      f"{what} {effective:+.4f} ns against the library's {library:+.4f} ns "
+                      f"(derate {early if side == 'hold' else late:.2f})")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slow", required=True)
     parser.add_argument("--typical", required=True)
     parser.add_argument("--margin", type=float, default=1.10)
     parser.add_argument("--sdc", nargs="*", default=[], help="SDC files whose macro late derate must cover the figure")
+    parser.add_argument("--macro-lib", nargs="*", default=[], help="the macros' Liberty, for their setup and hold checks")
+    parser.add_argument("--instance", default="u_sram.u_mem", help="a macro instance's name, for pin patterns")
     args = parser.parse_args()
 
     keep = set(re.findall(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', Path(args.typical).read_text(), flags=re.M))
@@ -114,6 +214,11 @@ def main():
             verdict = "ok" if value >= need else "FAIL"
             failed |= value < need
             print(f"{verdict}: {sdc} derates the macros by {value:.3f}")
+    if args.macro_lib:
+        failed |= check_macros(args.sdc, args.macro_lib, args.instance)
+    elif args.sdc:
+        print("FAIL: no macro Liberty given, so the macros' checks were not compared")
+        failed = True
     sys.exit(1 if failed else 0)
 
 

@@ -29,8 +29,11 @@ def listing(handoff):
     total = [line for line in lines if re.fullmatch(r"\d+ instances of \d+ cells, \d+ outside the list", line)]
     if len(total) != 1:
         fail(f"{path}: no single closing count line")
-    if not total[0].endswith(" 0 outside the list") or lines[-1] != f"PASS: 0 of {total[0].split()[0]} instances outside the restricted list":
-        fail(f"{path}: the listing does not end in a pass with no instance outside the list")
+    closing = (f"PASS: 0 of {total[0].split()[0]} instances outside the restricted list, "
+               "no clock cell of drive 12 or 16 on a data net")
+    if not total[0].endswith(" 0 outside the list") or lines[-1] != closing:
+        fail(f"{path}: the listing does not end in a pass with no instance outside the list "
+             "and no strong clock cell on a data net")
     return path, text
 
 
