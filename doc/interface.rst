@@ -104,7 +104,10 @@ Ports
 
 A transfer takes place on a rising clock edge where valid and ready are both
 high. A source never withdraws valid or changes data once valid is high until
-the transfer. ``scan_en`` and ``test_mode`` are held low in functional use.
+the transfer. A configuration reset is the exception. The AXI4-Lite master
+drops its valids when ``cfg_rst_n`` falls, as AXI4 requires, and a request not
+taken by then has no effect. ``scan_en`` and ``test_mode`` are held low in
+functional use.
 
 Sample stream
 -------------
@@ -132,9 +135,12 @@ Sector rules
   there and sets ``STATUS.SHORT`` (the minimum length is in the
   specification).
 
-The sample buffer holds two sectors. ``smp_ready`` is low while both halves
-are full or in use, and while the core is in reset. Otherwise it is high, so a
-sector of 156 beats can be sent back to back.
+The sample buffer holds two sectors. A half is full from its sector's last
+beat until its forward pass ends, and the half being filled is never full.
+``smp_ready`` is low while both halves are full, and while the core is in
+reset. Otherwise it is high. It therefore stays high from a sector's first
+beat to its last (beats past the 256th included), and a sector of 156 beats can
+be sent back to back.
 
 Settings
 ~~~~~~~~
@@ -162,7 +168,8 @@ Registers
 The registers are on ``cfg_clk`` through AXI4-Lite, at word addresses. Writes
 honour ``axi_wstrb`` byte by byte. Reads of unmapped addresses return zero,
 writes to them or to read-only registers are ignored, and every response is
-OKAY. ``axi_*prot`` is ignored.
+OKAY. Bits outside a register's fields read as zero and ignore writes, and
+``COMMIT`` reads as zero. ``axi_*prot`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -240,19 +247,30 @@ the old or all the new settings. Software writes the staging registers in any
 order, then commits.
 
 ``STATUS`` and ``COUNT`` belong to the core. BUSY is high while the engine
-holds any sector, from its first beat to its last decision beat. A flag set by
-an event in the same cycle as a write that clears it stays set. A sector is
+holds any sector, from its first beat to its last decision beat. A sector is
 counted as accepted when its last beat is taken (abandoned sectors are not
 counted), and as emitted when its ``dec_last`` beat is taken.
+
+A flag or a count changes with the beat that causes it (a stray beat, a first
+beat that abandons a sector, a last beat or a ``dec_last`` beat). A read taken
+two or more ``clk`` edges after the edge that takes that beat shows it. SHORT
+is set when the sector's forward pass ends, which is before its first decision
+beat. BUSY rises on the edge that takes a first beat, and falls on the edge
+that takes a last decision beat when no other sector is held, so a read taken
+one or more edges later shows the change. A flag whose event falls on the edge
+that takes a clearing write to ``STATUS``, or later, stays set. One whose event
+falls before that edge is cleared.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-- Write channel: ``axi_awready`` and ``axi_wready`` rise together, in a cycle
-  where both valids are high and no write response is waiting. The response
-  follows on the next edge and is held until ``axi_bready``.
-- Read channel: ``axi_arready`` is high while no read data is waiting; the
-  data follows on the next edge and is held until ``axi_rready``.
+- Write channel: ``axi_awready`` and ``axi_wready`` rise together on an edge
+  where both valids are high and no write response is waiting, and the next
+  edge takes the write. ``axi_bvalid`` rises on the edge that takes the write
+  and is held until ``axi_bready``.
+- Read channel: ``axi_arready`` is high while no read data is waiting.
+  ``axi_rvalid`` rises, and ``axi_arready`` falls, on the edge that takes the
+  address, and the data is held until ``axi_rready``.
 - A read and a write taken on the same edge, to the same address, return the
   value from before the write. A read taken after the write's edge returns the
   new value.
@@ -296,4 +314,7 @@ A sector whose first beat is taken during or right around a configuration
 reset gets either the old or the reset settings, never a mix, because the
 active registers are cleared on one clock edge. After a core reset the first
 accepted beat with ``smp_first`` starts a sector; beats before it are stray.
-In ``test_mode`` the synchronizers are bypassed and the resets act directly.
+In ``test_mode`` the synchronizers are bypassed. The logic with asynchronous
+clears and the AXI4-Lite handshakes then follow the reset inputs at once, the
+configuration registers take their reset values at the next ``cfg_clk`` edge,
+and ``smp_ready`` and ``dec_valid`` follow at the next ``clk`` edge.
