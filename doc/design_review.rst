@@ -117,10 +117,14 @@ Second review
      - high
      - The ring is centred on the best path by a window shift that moves one
        step at a time, so labels P-1 and 0 of live paths stay 1/P sample
-       apart. Only paths far from the best can jump by a sample.
+       apart. A path still jumps by a sample where the seam passes it. That
+       mostly hits paths far from the best, but the decoded path can jump
+       too, and its phase label does not show it.
      - model check on the ``drift`` case: the sectors decode to their bits,
-       while a model with the shift held still slips (159 bit errors). Bench
-       run ``test=drift`` checks the RTL bit-exact: passes. Still open: at
+       while a model with the shift held still slips (159 bit errors). In the
+       three that must decode cleanly, ``python3 model/gen_cases.py --check``
+       (P = 6) counts 13, 15 and 26 jumps by a sample on the decoded path.
+       Bench run ``test=drift`` checks the RTL bit-exact: passes. Still open: at
        R = 1.0 a true start 7/16 sample or more from the programmed one sits
        on the window's edge before the shift can move, and such a sector can
        come out a symbol late.

@@ -113,10 +113,11 @@ by the best state of symbol k - D:
 So the best path is held in slot 2 or 3 at P = 6, and the seam between labels
 P-1 and 0 stays about half a sample away from it. When s moves up by one, the
 label in slot 0 moves to slot P-1, one sample later, and the other labels keep
-their positions. That is the only place where a path jumps by a sample, and it
-happens only to paths far from the best. D is fixed so that the hardware can
-pipeline the search for the best state. s_k starts again at -floor(P/2) at
-each sector start.
+their positions. That is the only place where a path jumps by a sample. It
+mostly hits paths far from the best, but the decoded path can jump too, and its
+phase label does not show it. D is fixed so that the hardware can pipeline the
+search for the best state. s_k starts again at -floor(P/2) at each sector
+start.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -598,14 +599,25 @@ late on cells and nets, and 0.4 ns of uncertainty. Hold is checked at the fast
 corner with minimum RC and 50 ps of uncertainty. The macros have only a
 typical timing view. They share the logic's process and supply, so at the slow
 corner their delays scale like the logic's. The constraints therefore derate
-the macros late by 1.10 times the slow-to-typical delay ratio of the standard
-cells, measured from the kit's Liberty files by a script, and early by 0.90.
+the macros' cell delays and timing checks late by 1.98, which is 1.10 times the
+slow-to-typical delay ratio of the standard cells (a median of 1.792, measured
+from the kit's Liberty files by a script), rounded up. Their early cell delays
+are derated by 0.90.
+
+The macros' early checks keep a derate of 1.0. The library gives a hold of
+-0.056 ns on every macro input, and a derate above one would ease a negative
+check. Instead the macros' clock pins (``clk0``, ``clk1``) carry 0.11 ns of
+hold uncertainty in place of the clocks' 0.05 ns. Every macro hold requirement
+is therefore -0.056 + 0.11 = +0.054 ns, 0.06 ns stricter than the library
+figure with the clocks' uncertainty alone.
 
 The ACS recursion is the critical loop: an 11-bit add, an 11-bit modulo
 compare, a five-input AND for the one-hot select and a six-input AND-OR, with
 each metric fanning out to six units. That is about 8 ns at the slow corner,
-inside the 12.3 ns that the period leaves after uncertainty and derates. A
-macro's read data appears after the falling edge, so its capture path starts
-at 6.67 ns. With the macro's own delay scaled to the slow corner (about
-1.0 ns), the capture flop's setup and the uncertainty, about 4.7 ns remain for
-the wires, the input buffers and the merge logic of the window register.
+inside the (11.111 - 0.4) / 1.05 = 10.2 ns that the 11.111 ns period leaves
+after uncertainty and derates (12.3 ns at 75 MHz). A macro's read data
+appears after the falling edge, so its capture path starts at 5.56 ns
+(6.67 ns at 75 MHz). With the macro's own delay scaled to the slow corner
+(about 1.0 ns), the capture flop's setup and the uncertainty, about 3.6 ns
+remain for the wires, the input buffers and the merge logic of the window
+register, 1.1 ns less than the 4.7 ns at 75 MHz.
