@@ -566,8 +566,8 @@ The first transfer after a reset can take place at the fourth edge of the
 reset's own clock after it rises. ``smp_ready`` and ``dec_valid`` are low from
 the third edge after the reset falls and change on the same edges as the
 handshake register inside, since their own flip-flops run on the free core
-clock. In ``test_mode`` the synchronizers are bypassed and the resets act
-directly.
+clock. In ``test_mode`` the synchronizers are bypassed, and the interface
+document (*Resets*) gives the edges on which each reset then acts.
 
 Configuration and streams
 -------------------------
@@ -712,6 +712,43 @@ ratio range, or within 6/16 either way at R = 1.0. Rounding to the 1/6 sample
 steps of START alone can take up to 1/12 sample of that. Noisier signals were
 not swept.
 
+The programmed ratio may also be off. A ratio error e means that the tape's
+true rate is R (1 + e). On the model's own channel (1 LSB of noise, the true
+start at START, ``START.EXTRA`` 0, 13 and 31) the model loses no sector over
+these ranges, with 15 sectors a step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - Tolerated ratio error
+     - At -1%
+   * - 1.0
+     - -0.5% to +0.5%
+     - 11 of 15 sectors lost
+   * - 1.1
+     - -0.5% to +0.5%
+     - 6 of 15 lost
+   * - 1.2
+     - -0.5% to +0.5%
+     - 3 of 15 lost
+
+At R = 1.0 a run of 102 sectors a step lost none from -0.25% to +0.25%. The
+true rate must itself lie within 1.0 to 1.2, so at R = 1.0 only positive
+errors, and at R = 1.2 only negative ones, are within the specification.
+
+The tolerance depends on the pulse. With a raised-cosine roll-off of 0.5 in
+place of the channel's 0.25, R = 1.0 loses 3, 2 and 9 of 102 sectors at
+-0.05%, -0.1% and -0.25%, where the true rate is under one sample a symbol,
+and none at 0 or above. With that pulse R = 1.1 and 1.2 lose none from -0.25%
+to +0.25%. Start and ratio errors together, and other pulses, were not swept.
+
+The model has no command for this sweep. These figures are the model's, from
+runs whose script and seeds are not in the repository. Runs of 102 sectors
+depend on the seed. Sectors built as in the start-error sweep, with seeds 900
+to 933 at each START value, lose one of 102 at R = 1.0 with no ratio error, to
+a single bit error from the noise, with either pulse.
+
 Changes from release 1.1
 ------------------------
 
@@ -785,3 +822,5 @@ where each comes from.
      - ``make handoff``, printed only
    * - tolerated start error
      - ``python3 model/gen_cases.py --start-error --rate R``
+   * - tolerated ratio error
+     - model runs that are not in the repository (*Conditions of use*)
