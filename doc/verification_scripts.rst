@@ -787,3 +787,15 @@ committed, to see it fail:
    * - ``endpoint_classes.py``
      - a line with three fields
      - fails: six fields expected
+   * - ``cell_listing.py``
+     - run 30's placed netlist with the clock pin of ``active_levels[0]_reg``
+       on the flop's own data net
+     - fails: 1 clock pins not reached
+   * - ``cell_listing.py``
+     - release 1.2's routed netlist (commit 8d58162 rebuilt)
+     - fails: @R12_FAIL@
+   * - ``macro_derate.py``
+     - release 1.2's constraints (early check derate 1.10 on both macros)
+     - fails: every macro hold requirement at -0.0116 ns with the clocks'
+       uncertainty, against the library's -0.0060 ns, both macros in both
+       modes

@@ -129,7 +129,7 @@ def instances(path, top):
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s*|[^()])*?)\s*\)", head.group(4)):
             if net and not re.fullmatch(r"\d*'[bhd][0-9a-fA-FxzXZ]+", net):
                 pins[pin] = net_name(net)
-        found.append((head.group(1), head.group(3), pins))
+        found.append((head.group(1), net_name(head.group(3)), pins))
     return found, aliases
 
 

@@ -77,15 +77,16 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks; the model's self-test; synthesis, floorplan and placement; the floorplan and scan check; `signoff run --early` on the placed database; the cell listing; the clock-gated share |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and every own check below; fails if any of them fails |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks; the model's self-test; synthesis, floorplan and placement; the floorplan and scan check; `signoff run --early` on the placed database; the cell listing; the clock-gated share; the macro derates |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and every own check below, the macro derates last since they read the hand-off constraints; fails if any of them fails |
 | `make release` | `signoff run --release` (every goal a bar, nothing may stand open) on what `make signoff` built, into `build/signoff/kvtr_engine-release` |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `route-repair`, `clock-trim`, `electrical-repair`, `eco`, `final`, `gds` | the flow stages, each saving its database under `build/kvtr_engine/`; from routing on, each stage also writes its parasitics at the slow (maximum RC) and fast (minimum RC) corners, extracted with the kit's rules as sign-off extracts them (`electrical-repair` runs two rounds) |
 | `make picture` | the small layout picture `runs/layout.png` from the final database (needs ImageMagick's `convert`) |
 | `make handoff` (or `make views`) | the hand-off set in `build/kvtr_engine/handoff`: GDS, LEF abstract checked against the DEF and GDS, netlists with and without physical cells, Liberty and worst-path reports for each corner on its own extraction, the constraints of each mode at each corner with plain port delays (checked against the flow's port by port), the 75 MHz grade's `func` constraints and worst-path reports timed on the same database, SPEF for each corner, power report, cell listing and SHA256SUMS |
 | `python3 model/gen_cases.py --start-error --rate R` | the range of start error, in sixteenths of a sample, that the model decodes cleanly at ratio R |
 | `make check-floorplan`, `check-final` | utilization, outline, keep-outs, pin sides, macro orientation, clock pins, chains and routing layers, on the placed and the final database |
-| `make listing`, `listing-final` | every instance by cell, none outside the cell list |
+| `make listing`, `listing-final` | every instance by cell, none outside the cell list; the clock nets traced from both clock ports to every clock pin, and every clock buffer, inverter and delay buffer off them by drive, none of drive 12 or 16 |
+| `make derate` | the macros' late derate against the standard cells' slow-to-typical ratio, and every macro setup and hold check as the constraints make it against the macros' Liberty, in both modes and in the hand-off constraints once they exist |
 | `make gated-share`, `gated-share-final` | share of flip-flops behind a clock gate |
 | `make clock-skew`, `clock-skew-final` | skew over both clocks and port-register arrival, at each corner |
 | `make scan-shift`, `reset-x`, `power` | scan shift simulation through every chain, four-state reset simulation, idle against full-load and per-macro power |
@@ -94,7 +95,7 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 The sign-off checks run beside the flow to placement, and the four checks of
-the placed database run side by side. A local run from a clean clone of
+the placed database run side by side with the macro derates. A local run from a clean clone of
 commit 0fac59c (release 1.2's RTL) with an empty HOME passed in
 about 17 minutes while a flow run shared the machine; one of commit 2a2dbc1
 passed in 550 s (9.2 minutes) under a similar load; release 1.0's took 479 s (8.0 minutes) on an
