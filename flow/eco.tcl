@@ -186,6 +186,51 @@ if {[sta::worst_slack -min] < 0.06} {
   report_slack "hold repaired"
 }
 
+# Poly cut spacing
+# An o21ai_0 that abuts an and2_0 on the and2_0's left, both in the same orientation, leaves
+# their nitride poly cuts 0.16 um apart, under the 0.27 um of rule npc.2. Neither the placer nor
+# the router sees that layer. Each such and2_0 moves by at least one site, and the stage stops if
+# a pair is left once the cells are placed.
+proc npc_pairs {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}} {
+      set box [$inst getBBox]
+      dict set cells [list $master [$box xMin] [$box xMax] [$box yMin] [$inst getOrient]] $inst
+    }
+  }
+  set pairs {}
+  dict for {key inst} $cells {
+    lassign $key master x_min x_max y orient
+    if {$master ne "sky130_fd_sc_hd__and2_0"} {
+      continue
+    }
+    # The and2_0's left is its right when the pair is mirrored in x
+    foreach {side other} [list left [list sky130_fd_sc_hd__o21ai_0 * $x_min $y $orient] \
+        right [list sky130_fd_sc_hd__o21ai_0 $x_max * $y $orient]] {
+      if {($side eq "left") != ($orient in {R0 MX})} {
+        continue
+      }
+      foreach match [dict keys $cells $other] {
+        lappend pairs [list [dict get $cells $match] $inst $side]
+      }
+    }
+  }
+  return $pairs
+}
+
+set pairs [npc_pairs]
+foreach pair $pairs {
+  lassign $pair neighbour inst side
+  # set_placement_padding -instances, given the database's own instance
+  dpl::set_padding_inst $inst [expr {$side eq "left"}] [expr {$side eq "right"}]
+  dict set changed [$inst getName] 1
+  puts "poly cut spacing: [$inst getName] (and2_0) moves off [$neighbour getName] (o21ai_0)"
+}
+puts "poly cut spacing: [llength $pairs] and2_0 cells to move"
+
 # Placement and routing
 # Only the new and resized cells move: the others are locked around the legalizer. A resized
 # cell's pins differ from the old cell's, so its nets lose their wires even where it stays.
@@ -201,6 +246,9 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {[llength [npc_pairs]]} {
+  utl::error FLW 50 "[llength [npc_pairs]] and2_0 cells still abut an o21ai_0 on their left"
+}
 estimate_parasitics -placement
 global_route -end_incremental -congestion_report_file $work/reports/5_7_eco_congestion.rpt
 global_connect
