@@ -250,7 +250,9 @@ Review of release 1.1
 ---------------------
 
 Release 1.1 was read for the 90 MHz grade. Each row gives the finding, the
-change, and where it stands in release 1.2 (run 29, ``runs/r29_release.rst``).
+change, and where it stands. Release 1.2 (run 29, ``runs/r29_release.rst``)
+closed L1, L3 and L4, and release 1.3 (run 30, ``runs/r30_release.rst``) keeps
+them closed.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +275,10 @@ change, and where it stands in release 1.2 (run 29, ``runs/r29_release.rst``).
        state, so the handshakes change on the same edges as before (case S2).
        Placement holds the registers that drive the stream outputs beside
        their pins.
-     - Closed by run 29. The output ports pass at ss with +1.881 ns
+     - Closed by run 29. The output ports passed at ss with +1.881 ns
        (release 1.1: +0.675 ns on ``dec_valid``), and ``dec_ready`` into the
-       output stream now sets the worst path (+0.054 ns). Both flip-flops run
+       output stream set the worst path (+0.054 ns). In run 30 the worst
+       setup path at ss is ``smp_first`` into the sample buffer (+0.162 ns). Both flip-flops run
        on the free core clock without a clear: on the gated root clock
        ``dec_valid`` stayed unknown one edge too long in the reset simulation
        of run 28's netlist. The locked bench passes (12 of 12 runs, 520 cycles
@@ -289,8 +292,8 @@ change, and where it stands in release 1.2 (run 29, ``runs/r29_release.rst``).
      - ``make power`` gives the clock network's power by tree level. The
        copies stand beside the root gate on its feed from the pin, and are
        held there while the tree builder runs.
-     - Open. Run 29's idle clock network draws 1.910 mW, 1.907 mW of it in
-       the always-on part, against the 1.22 mW aim (release 1.1's netlist at
+     - Open. Run 30's idle clock network draws 1.842 mW, 1.839 mW of it in
+       the always-on part (run 29: 1.910 mW), against the 1.22 mW aim (release 1.1's netlist at
        90 MHz: 1.717 mW). The always-on part holds both ports' trees up to the
        gates, the configuration tree with its balancing chain and the ungated
        port and reset registers; it was not broken down further. Copies at
@@ -306,7 +309,7 @@ change, and where it stands in release 1.2 (run 29, ``runs/r29_release.rst``).
        1.0 ns), and the gates' outputs no latency. The output stream's busy
        flag, the one input that missed at the first placement (-0.556 ns),
        is a register of its own.
-     - Closed by run 29. At placement the gate enables passed with
+     - Closed by run 29 (figures of run 29). At placement the gate enables passed with
        +0.284 ns (run 25), and after routing the root gate's enable passes at
        ss with +0.348 ns. The tree stage's move is kept, since the enable can
        still come into it near zero (+0.052 ns in run 25); it moved one cell,

@@ -81,9 +81,9 @@ of each chain, which may be a data register without a reset.
 The report gives the time from which each output stays known. On the placed
 netlist of run 8 the handshakes are known from the third edge of their
 reset's clock and the logic's outputs from the fourth, as the interface
-document gives, and run 29's routed netlist gives the same times. Run 28's
-netlist, with ``dec_valid``'s flip-flop behind the root clock gate, gave it
-from 53.332 ns, which the check failed:
+document gives, and the routed netlists of runs 29 and 30 give the same
+times. Run 28's netlist, with ``dec_valid``'s flip-flop behind the root clock
+gate, gave it from 53.332 ns, which the check failed:
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,9 @@ always-on part, which keeps running in idle. Each cell's power, its output
 net's switching included, comes from ``report_power -instances``, and the
 levels must add up to the clock group within 2%. On release 1.1's netlist
 run at 90 MHz the idle clock network draws 1.717 mW, 1.714 mW of it at level
-0, and on release 1.2's (run 29) 1.910 mW, 1.907 mW of it at level 0. The 2% check has not yet been seen to fail on a bad input.
+0, on release 1.2's (run 29) 1.910 mW, 1.907 mW of it at level 0, and on
+release 1.3's (run 30) 1.842 mW, 1.839 mW of it at level 0. The 2% check has
+not yet been seen to fail on a bad input.
 
 The script fails when:
 
@@ -793,7 +795,8 @@ committed, to see it fail:
      - fails: 1 clock pins not reached
    * - ``cell_listing.py``
      - release 1.2's routed netlist (commit 8d58162 rebuilt)
-     - fails: @R12_FAIL@
+     - fails: 87 clock cells of drive 12 or 16 on data nets, of 457 clock
+       cells on data nets
    * - ``macro_derate.py``
      - release 1.2's constraints (early check derate 1.10 on both macros)
      - fails: every macro hold requirement at -0.0116 ns with the clocks'

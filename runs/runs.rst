@@ -322,3 +322,13 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - clean
      - 0.330
      - :doc:`r29_release`
+   * - 30
+     - 6
+     - release 1.3: clean clone of f2d10af (no clock buffer on a data net, stricter SRAM hold checks) brought forward to 20526a1 (poly cut spacing in the timing ECO); ``make signoff`` and ``signoff run --release`` pass at 90 MHz; sign-off's clock latency 4.897 ns
+     - +0.162
+     - 0
+     - +0.081
+     - 0
+     - clean
+     - 0.327
+     - :doc:`r30_release`
