@@ -143,7 +143,11 @@ compared. It took about 24 minutes:
 The lines above are a selection; every one of the 30 checks passed, and
 ``report.json`` says ``"release": true`` with nothing in ``not_run``. The
 ``make signoff`` run from the clone, where no lock lies beside it, gave 29
-passed with the lock not applicable. ``signoff/pending`` is empty.
+passed with the lock not applicable. ``signoff/pending`` is empty. After the
+release run, ``runs/signoff.csv`` was renewed from this build by ``signoff
+run --record --only bench,size,placement,exceptions,constrained,slack,power,routing,sdc``,
+which wrote its 18 figures (setup +0.162 ns, hold +0.081 ns, 42,526 cells
+after synthesis); the release run had compared run 29's and passed.
 
 Release 1.2 against release 1.3
 -------------------------------

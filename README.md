@@ -22,17 +22,17 @@ every own check and wrote the hand-off set, and `signoff run --release`
 from the project's checkout gives SIGNOFF PASS in both modes and at every
 corner with nothing open; `signoff/pending` is empty. The content stamps
 show every stage's inputs equal to those of 20526a1, and the later commits
-change only documents and records, but a fresh clone was not built from the
-start. The run record is `runs/r30_release.rst`, with the table of release
+change only documents, records and `runs/signoff.csv` (renewed from run 30
+by `signoff run --record`), but a fresh clone was not built from the start. The run record is `runs/r30_release.rst`, with the table of release
 1.2 against release 1.3, its cell listing (`runs/r30_release_cells.txt`) and
 report excerpts (`runs/r30_release_excerpts.txt`).
 
 Release 1.2 (commit 8d58162) is no longer signed off. Its routed netlist has
-87 `clkbuf_16` and 370 other clock buffers and inverters on data nets, which
-the cell list does not allow for drive 16 and its listing could not show, and
-its constraints set an early check derate of 1.10 on the SRAM macros, which
-made every macro hold check 5.6 ps easier than the library's figure. Release
-1.3 mends both on a new layout. Releases 1.2, 1.1 (commit 2a2dbc1, 75 MHz)
+87 `clkbuf_16` and 370 other clock buffers, inverters and delay buffers on
+data nets. The cell list does not allow a buffer of drive 16 there, and the
+listing of that release could not show it. Its constraints set an early check
+derate of 1.10 on the SRAM macros, which made every macro hold check 5.6 ps
+easier than the library's figure. Release 1.3 mends both on a new layout. Releases 1.2, 1.1 (commit 2a2dbc1, 75 MHz)
 and 1.0 (commit 05cd4e6) stay buildable at their commits.
 
 Release 1.3's figures (90 MHz, run 30):
