@@ -103,11 +103,12 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 The sign-off checks run beside the flow to placement, and the four checks of
-the placed database run side by side with the macro derates. A local run from a clean clone of
-commit 0fac59c (release 1.2's RTL) with an empty HOME passed in
-about 17 minutes while a flow run shared the machine; one of commit 2a2dbc1
-passed in 550 s (9.2 minutes) under a similar load; release 1.0's took 479 s (8.0 minutes) on an
-idle machine and about 21 minutes on a loaded one, against the 20-minute aim.
+the placed database run side by side with the macro derates. A local run from
+a clean clone of commit 0c75747 (release 1.3's flow and checks) with an empty
+HOME passed in 13.6 minutes while a sign-off run shared the machine; one of
+commit 0fac59c (release 1.2's RTL) took about 17 minutes under a flow run,
+and release 1.0's took 479 s (8.0 minutes) on an idle machine and about 21
+minutes on a loaded one, against the 20-minute aim.
 Synthesis and placement take most of the time, and their thread count is
 pinned. A whole `make signoff` took 86 minutes on 15 cores with nothing else
 running (run 15) and is not part of CI.
