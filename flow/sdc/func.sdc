@@ -74,8 +74,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1r
 # carry 0.11 ns of hold uncertainty in place of the clocks' 0.05 ns: each macro hold requirement
 # is -0.056 + 0.11 = +0.054 ns, 0.06 ns stricter than the library's figure with the clocks'
 # uncertainty alone, which covers more than the 10% that a typical-only view asks for.
+# An uncertainty set on a pin replaces the clock's for setup and hold alike, and a side that the
+# pin is not given has none, so the pins carry the clocks' 0.4 ns setup uncertainty as well.
 set_timing_derate -early -cell_check 1.0 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early -cell_check 1.0 [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set_clock_uncertainty -setup 0.4 [get_pins {*u_mem/clk0 *u_mem/clk1}]
 set_clock_uncertainty -hold 0.11 [get_pins {*u_mem/clk0 *u_mem/clk1}]
 
 # Slew limit
