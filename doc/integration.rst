@@ -700,9 +700,11 @@ a sample, and a step passes when every sector decodes to the sent bits:
    python3 model/gen_cases.py --start-error --rate 1.1
    python3 model/gen_cases.py --start-error --rate 1.2
 
-The ranges below are the model's and do not depend on the build or the
-grade. They were measured for release 1.1 and were not run again for releases
-1.2 and 1.3, whose model is unchanged.
+The ranges below are the model's at P = 6, the built configuration, from 15
+sectors a step (seeds 900 to 904 at each START value). They do not depend on
+the layout or the grade, but they do depend on P. They were measured for
+release 1.1 and were not run again for later releases, whose model is
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -720,16 +722,29 @@ grade. They were measured for release 1.1 and were not run again for releases
      - -9/16 to +5/16
      - -10/16 (1 of 15), +6/16 (2 of 15)
 
+The ranges are those in which 15 sectors decode, not ranges in which every
+sector does. Sectors built in the same way with seeds 905 to 1104, 600 a
+step, lose about one in a hundred at the ends of each range to a few bit
+errors: 9 of 600 at +6/16 and R = 1.0, 8 at -8/16 and 5 at +5/16 at R = 1.1.
+Even inside the ranges about one sector in several hundred has a bit error.
+
+At P = 8, a configuration that the specification accepts, the negative ends
+are one step narrower: -5/16 at R = 1.0, -7/16 at R = 1.1 and -8/16 at
+R = 1.2, where 600 sectors a step lose 1, 0 and 2. The steps beyond them,
+-6/16, -8/16 and -9/16, lose 9, 19 and 32 of 600 sectors, of which 2, 3 and
+6 come out a whole symbol off.
+
 The front end must therefore place each sector's true start between 6/16
 sample before and 5/16 sample after the programmed START over the whole
-ratio range, or within 6/16 either way at R = 1.0. Rounding to the 1/6 sample
-steps of START alone can take up to 1/12 sample of that. Noisier signals were
-not swept.
+ratio range at P = 6, or within 6/16 either way at R = 1.0. At P = 8 it must
+keep the true start within 5/16 sample either way. Rounding to the 1/P sample
+steps of START alone can take up to 1/(2P) sample of that. Noisier signals
+were not swept.
 
 The programmed ratio may also be off. A ratio error e means that the tape's
 true rate is R (1 + e). On the model's own channel (1 LSB of noise, the true
-start at START, ``START.EXTRA`` 0, 13 and 31) the model loses no sector over
-these ranges, with 15 sectors a step:
+start at START, ``START.EXTRA`` 0, 13 and 31) the model at P = 6 loses no
+sector over these ranges, with 15 sectors a step:
 
 .. list-table::
    :header-rows: 1
@@ -747,9 +762,12 @@ these ranges, with 15 sectors a step:
      - -0.5% to +0.5%
      - 3 of 15 lost
 
-At R = 1.0 a run of 102 sectors a step lost none from -0.25% to +0.25%. The
-true rate must itself lie within 1.0 to 1.2, so at R = 1.0 only positive
-errors, and at R = 1.2 only negative ones, are within the specification.
+As with the start error, the ends of these ranges lose about one sector in
+a hundred to a few bit errors with more sectors: at R = 1.1 and -0.5%, 5 of
+600 (seeds 905 to 1104). With no ratio error at R = 1.0, 1 of 600 sectors
+has a bit error. The true rate must itself lie within 1.0 to 1.2, so at
+R = 1.0 only positive errors, and at R = 1.2 only negative ones, are within
+the specification.
 
 The tolerance depends on the pulse. With a raised-cosine roll-off of 0.5 in
 place of the channel's 0.25, R = 1.0 loses 3, 2 and 9 of 102 sectors at
@@ -757,11 +775,10 @@ place of the channel's 0.25, R = 1.0 loses 3, 2 and 9 of 102 sectors at
 and none at 0 or above. With that pulse R = 1.1 and 1.2 lose none from -0.25%
 to +0.25%. Start and ratio errors together, and other pulses, were not swept.
 
-The model has no command for this sweep. These figures are the model's, from
-runs whose script and seeds are not in the repository. Runs of 102 sectors
-depend on the seed. Sectors built as in the start-error sweep, with seeds 900
-to 933 at each START value, lose one of 102 at R = 1.0 with no ratio error, to
-a single bit error from the noise, with either pulse.
+The model has no command for the ratio sweep or for the runs of 600
+sectors. These figures are the model's, from runs whose script is not in the
+repository, and the seeds of the ratio and roll-off runs are not in it
+either. Runs of 102 sectors depend on the seed.
 
 Changes from release 1.2
 ------------------------

@@ -202,13 +202,17 @@ What stays thin or open:
 - the macro paths and macro power rest on the SRAMs' typical view only, so
   sign-off marks them as estimates;
 - a sector whose true start lies too far from the programmed `START` can
-  come out a symbol late. The model check passes start errors of -6/16 to
-  +6/16 sample at R = 1.0, -8/16 to +5/16 at R = 1.1 and -9/16 to +5/16 at
-  R = 1.2 (`python3 model/gen_cases.py --start-error --rate R`). The ratio
-  error that the model tolerates (integration notes, *Conditions of use*)
-  comes from model runs that are not in the repository, and with more seeds
-  the model loses one sector of 102 at R = 1.0 with no ratio error, to a
-  single bit error from the noise;
+  come out a symbol late. At P = 6 the model check passes start errors of
+  -6/16 to +6/16 sample at R = 1.0, -8/16 to +5/16 at R = 1.1 and -9/16 to
+  +5/16 at R = 1.2 with 15 sectors a step
+  (`python3 model/gen_cases.py --start-error --rate R`); at P = 8 the
+  negative ends are one step narrower, so the front end must keep the true
+  start within 5/16 sample either way. With 600 sectors a step the ends of
+  each range lose about one sector in a hundred to a few bit errors, and
+  about one in several hundred has a bit error inside them (1 of 600 at
+  R = 1.0). The ratio error that the model tolerates (integration notes,
+  *Conditions of use*) and the 600-sector figures come from model runs that
+  are not in the repository;
 - CI's time depends on the machine's load (8.0 to about 21 minutes).
 
 ## RTL freeze
