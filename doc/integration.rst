@@ -132,7 +132,8 @@ its timing and power reports, which ``scripts/release_record.py`` writes into
      - as above
    * - ``timing/MODE_CORNER.rpt``, ``timing/75mhz_func_CORNER.rpt``
      - worst setup and hold path of each path group, clock paths expanded,
-       the slack between the clocks, and the clock latency, for each grade,
+       the slack between the clocks, the worst setup and hold slack and path
+       into the SRAM macros' inputs, and the clock latency, for each grade,
        mode and corner
      - review
    * - ``timing/MODE_CORNER.sdc``, ``timing/75mhz_func_CORNER.sdc``

@@ -615,11 +615,18 @@ the standard cells, which the macros' late derate must cover with 10% to
 spare, and checks each constraint file's late cell derate on both macros
 against it. With ``--macro-lib`` it reads every setup and hold value of the
 macros' Liberty and works out each check as the constraint file makes it:
-a setup value times the late check derate, and a hold value times the early
-check derate plus the hold uncertainty at the macro's clock pin (a
-``set_clock_uncertainty -hold`` on pins matching ``u_sram.u_mem/clk0`` or
-``clk1`` replaces the clocks' own). A check that ends up easier than the
-library's value, with the clocks' hold uncertainty for a hold check, fails.
+the value times the late (setup) or early (hold) check derate, plus the
+uncertainty that applies at the macro's clock pin on that side. It reads
+that uncertainty as OpenSTA and OpenROAD apply it: a pin named by any
+``set_clock_uncertainty`` (patterns matched against ``u_sram.u_mem/clk0``
+and ``clk1``) takes the pin's values in place of the clock's, for setup and
+hold alike, and a side that no command on the pin gives has no uncertainty.
+Otherwise the pin has ``clk``'s own. Commands between two clocks (``-from``,
+``-to``) are left out, since only paths between the clocks take them. A
+check fails where it ends up easier than the library's value with ``clk``'s
+uncertainty, or where the uncertainty at the pin is less than ``clk``'s own
+on that side. A ``set_clock_uncertainty`` line that the script cannot parse
+fails, and so does a file that sets no setup or hold uncertainty on ``clk``.
 ``make derate`` runs it on both modes' constraints and, once the hand-off set
 exists, on every hand-off constraint file. CI runs it beside the checks of the
 placed database.
@@ -802,3 +809,13 @@ committed, to see it fail:
      - fails: every macro hold requirement at -0.0116 ns with the clocks'
        uncertainty, against the library's -0.0060 ns, both macros in both
        modes
+   * - ``macro_derate.py``
+     - release 1.3's constraints (commit 20526a1; ``-hold 0.11`` alone on
+       the macros' clock pins) and its hand-off constraint file
+       ``kvtr_engine_func_slow.sdc``
+     - fails: every macro setup requirement at +0.2039 ns with no
+       uncertainty at ``clk0``, against the library's +0.5030 ns with
+       ``clk``'s 0.4 ns, both macros in both modes and in the hand-off file
+   * - ``macro_derate.py``
+     - ``func.sdc`` with the pins' setup uncertainty written as a variable
+     - fails: unparsed ``set_clock_uncertainty`` line

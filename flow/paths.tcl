@@ -33,7 +33,7 @@ if {[info exists ::env(KVTR_CLK_PERIOD)]} {
   set name [format %.0fmhz_%s [expr {1000.0 / $clk_period}] $name]
 }
 
-set timing $build/handoff/timing
+set timing [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build/handoff"}]/timing
 file mkdir $timing
 write_sdc -no_timestamp $timing/$name.sdc
 
@@ -59,12 +59,32 @@ foreach {launch capture} {clk cfg_clk cfg_clk clk} {
   set between [list -from [get_clocks $launch] -to [get_clocks $capture]]
   puts $channel "$launch to $capture: setup slack [worst_slack max {*}$between], hold slack [worst_slack min {*}$between]"
 }
+
+# SRAM macro inputs: address, data, mask, select and write enable pins, each checked at the
+# macro's clock pin with the uncertainty that the constraints set there
+set macro_inputs {}
+foreach macro [get_cells -filter "ref_name =~ sky130_sram_*" *] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {![regexp {/clk[01]$} [get_full_name $pin]]} {
+      lappend macro_inputs $pin
+    }
+  }
+}
+if {![llength $macro_inputs]} {
+  error "no SRAM macro input pin found"
+}
+puts $channel "SRAM macro inputs ([llength $macro_inputs] pins): setup slack [worst_slack max -to $macro_inputs],\
+  hold slack [worst_slack min -to $macro_inputs]"
 puts $channel ""
 close $channel
 
 # Worst path of each group
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+
+# Worst setup and hold path into an SRAM macro input
+report_checks -path_delay max -to $macro_inputs -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -to $macro_inputs -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 
 # Clock insertion delay at registers and macros
 report_clock_latency -digits 3 >> $report

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Measure the standard cells' slow-to-typical delay ratio, the base of the SRAM macros' late derate,
-and check that the constraints make every macro setup and hold check at least as strict as the
-macros' Liberty."""
+and check that the constraints make every macro setup and hold check, with the uncertainty that
+applies at the macros' clock pins, at least as strict as the macros' Liberty with the clock's own
+uncertainty."""
 
 import argparse
 import fnmatch
@@ -103,25 +104,61 @@ def macro_checks(path):
     return found
 
 
-def sdc_settings(path, instance):
-    """Check derates by macro and side, the clocks' hold uncertainty and the hold uncertainty
-    that applies at each macro clock pin, from one SDC file."""
+UNCERTAINTY = re.compile(r"^[ \t]*set_clock_uncertainty\b([^\n]*)$", re.M)
+UNCERTAINTY_ARGS = re.compile(
+    r"\s*((?:-(?:setup|hold)\s+)*)([\d.]+)\s+\[(all_clocks|get_clocks|get_pins)\s*([^\]]*)\]\s*")
+
+
+class Unparsed(Exception):
+    pass
+
+
+def sdc_settings(path, clock):
+    """Check derates by macro and side, and the clock uncertainty commands of one SDC file: the
+    values that reach the clock named clock by side, and each pin command's patterns and sides,
+    in the file's order. Commands between two clocks (-from, -to) are left out."""
     text = Path(path).read_text()
     derates = {}
     for side, value, cell in re.findall(
             r"set_timing_derate\s+-(early|late)\s+-cell_check\s+([\d.]+)\s+\[get_lib_cells\s+\*/(\w+)\]", text):
         derates[(cell, side)] = float(value)
-    clock_hold = re.findall(r"set_clock_uncertainty\s+-hold\s+([\d.]+)\s+\[all_clocks\]", text)
-    pin_hold = []
-    for value, patterns in re.findall(
-            r"set_clock_uncertainty\s+-hold\s+([\d.]+)\s+\[get_pins\s+\{?([^\]}]*)\}?\]", text):
-        pin_hold.extend((pattern, float(value)) for pattern in patterns.split())
-    return derates, float(clock_hold[-1]) if clock_hold else None, pin_hold
+    clock_sides = {}
+    pin_commands = []
+    for match in UNCERTAINTY.finditer(text):
+        arguments = match.group(1)
+        if re.search(r"-(rise_|fall_)?(from|to)\b", arguments):
+            continue
+        parsed = UNCERTAINTY_ARGS.fullmatch(arguments)
+        if not parsed:
+            raise Unparsed(f"{path}: unparsed line: {match.group(0).strip()}")
+        flags, value, kind, objects = parsed.groups()
+        sides = [flag[1:] for flag in flags.split()] or ["setup", "hold"]
+        names = objects.strip().strip("{}").split()
+        if kind == "get_pins":
+            pin_commands.append((names, {side: float(value) for side in sides}))
+        elif kind == "all_clocks" or clock in names:
+            clock_sides.update({side: float(value) for side in sides})
+    return derates, clock_sides, pin_commands
 
 
-def check_macros(sdc_files, macro_libs, instance):
-    """Each macro check as the constraints make it, against the Liberty's figure: a hold check
-    with the clocks' own hold uncertainty, a setup check as it stands."""
+def pin_uncertainty(pin, side, clock_sides, pin_commands):
+    """The uncertainty that the timer applies at a clock pin on one side: a pin named by any
+    set_clock_uncertainty takes the pin's values in place of the clock's, for both sides, and a
+    side that no pin command gives is left without uncertainty (OpenSTA, and OpenROAD with it)."""
+    named = False
+    value = 0.0
+    for patterns, sides in pin_commands:
+        if any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns):
+            named = True
+            value = sides.get(side, value)
+    return value if named else clock_sides.get(side)
+
+
+def check_macros(sdc_files, macro_libs, instance, clock):
+    """Each macro check as the constraints make it, against the Liberty's figure with the clock's
+    own uncertainty: the check value times its derate, plus the uncertainty that applies at the
+    macro's clock pin. The uncertainty at the pin must also be at least the clock's own, since the
+    requirements set it for every path."""
     failed = False
     checks = {}
     for path in macro_libs:
@@ -130,38 +167,36 @@ def check_macros(sdc_files, macro_libs, instance):
         print("FAIL: no setup or hold check in the macros' Liberty")
         return True
     for sdc in sdc_files:
-        derates, clock_hold, pin_hold = sdc_settings(sdc, instance)
-        if clock_hold is None:
-            print(f"FAIL: {sdc} sets no hold uncertainty on all clocks")
+        try:
+            derates, clock_sides, pin_commands = sdc_settings(sdc, clock)
+        except Unparsed as error:
+            print(f"FAIL: {error}")
+            failed = True
+            continue
+        missing = [side for side in ("setup", "hold") if side not in clock_sides]
+        if missing:
+            print(f"FAIL: {sdc} sets no {' or '.join(missing)} uncertainty on {clock}")
             failed = True
             continue
         for cell, values in sorted(checks.items()):
-            early = derates.get((cell, "early"), 1.0)
-            late = derates.get((cell, "late"), 1.0)
             worst = {}
             for kind, related, value in values:
-                if kind.startswith("hold"):
-                    margin = clock_hold
-                    for pattern, uncertainty in pin_hold:
-                        if fnmatch.fnmatchcase(f"{instance}/{related}", pattern):
-                            margin = uncertainty
-                    library = value + clock_hold
-                    effective = early * value + margin
-                else:
-                    library = value
-                    effective = late * value
                 side = kind.split("_")[0]
-                slack = effective - library
+                derate = derates.get((cell, "early" if side == "hold" else "late"), 1.0)
+                at_pin = pin_uncertainty(f"{instance}/{related}", side, clock_sides, pin_commands)
+                effective = derate * value + at_pin
+                library = value + clock_sides[side]
+                slack = min(effective - library, at_pin - clock_sides[side])
                 if side not in worst or slack < worst[side][0]:
-                    worst[side] = (slack, value, effective, library)
-            for side, (slack, value, effective, library) in sorted(worst.items()):
+                    worst[side] = (slack, value, effective, library, at_pin, related, derate)
+            for side, (slack, value, effective, library, at_pin, related, derate) in sorted(worst.items()):
                 verdict = "ok" if slack >= -1e-9 else "FAIL"
                 failed |= slack < -1e-9
                 count = sum(1 for kind, _, _ in values if kind.startswith(side))
-                what = "hold requirement with uncertainty" if side == "hold" else "setup requirement"
                 print(f"{verdict}: {sdc} {cell}: {count} {side} values, worst library {value:+.4f} ns, "
-                      f"{what} {effective:+.4f} ns against the library's {library:+.4f} ns "
-                      f"(derate {early if side == 'hold' else late:.2f})")
+                      f"{side} requirement {effective:+.4f} ns with {at_pin:.3f} ns uncertainty at {related} "
+                      f"(derate {derate:.2f}) against the library's {library:+.4f} ns with "
+                      f"{clock}'s {clock_sides[side]:.3f} ns")
     return failed
 
 
@@ -173,6 +208,7 @@ def main():
     parser.add_argument("--sdc", nargs="*", default=[], help="SDC files whose macro late derate must cover the figure")
     parser.add_argument("--macro-lib", nargs="*", default=[], help="the macros' Liberty, for their setup and hold checks")
     parser.add_argument("--instance", default="u_sram.u_mem", help="a macro instance's name, for pin patterns")
+    parser.add_argument("--clock", default="clk", help="the clock of the macros' clock pins")
     args = parser.parse_args()
 
     keep = set(re.findall(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', Path(args.typical).read_text(), flags=re.M))
@@ -215,7 +251,7 @@ def main():
             failed |= value < need
             print(f"{verdict}: {sdc} derates the macros by {value:.3f}")
     if args.macro_lib:
-        failed |= check_macros(args.sdc, args.macro_lib, args.instance)
+        failed |= check_macros(args.sdc, args.macro_lib, args.instance, args.clock)
     elif args.sdc:
         print("FAIL: no macro Liberty given, so the macros' checks were not compared")
         failed = True
