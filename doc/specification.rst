@@ -620,7 +620,11 @@ The macros' early checks keep a derate of 1.0. The library gives a hold of
 check. Instead the macros' clock pins (``clk0``, ``clk1``) carry 0.11 ns of
 hold uncertainty in place of the clocks' 0.05 ns. Every macro hold requirement
 is therefore -0.056 + 0.11 = +0.054 ns, 0.06 ns stricter than the library
-figure with the clocks' uncertainty alone.
+figure with the clocks' uncertainty alone. An uncertainty set on a pin
+replaces the clock's for setup as well as hold, so the same pins carry the
+clocks' 0.4 ns of setup uncertainty too, and every setup check at a macro
+input has it: the library's worst setup of +0.103 ns becomes a requirement of
+1.98 x 0.103 + 0.4 = +0.604 ns.
 
 The ACS recursion is the critical loop: an 11-bit add, an 11-bit modulo
 compare, a five-input AND for the one-hot select and a six-input AND-OR, with
