@@ -12,7 +12,7 @@ which an engine decodes correctly.
 Grades
 ------
 
-Release 1.3 is built and signed off at 90 MHz. The same layout also serves the
+Release 1.4 is built and signed off at 90 MHz. The same layout also serves the
 75 MHz product. Both grades use one database and one set of hand-off views,
 with the same outline, pins, power grid and interface, and the port budgets
 are the same in nanoseconds. Only the clock periods that the chip applies
@@ -43,40 +43,41 @@ the 90 MHz constraints and workload only.
 Scan shift runs at 25 MHz in both grades, so the ``shift`` files serve both,
 and so do the Liberty models, which hold only the block's own arcs.
 
-The figures are those of release 1.3 (run 30, built from commit 20526a1).
-Run 30 is a clean clone of commit f2d10af, built by make from RTL to GDS and
-then brought forward to commit 20526a1. That commit adds a rule to the timing
-ECO stage, which moves an ``and2_0`` off an abutting ``o21ai_0`` to meet the
-kit's DRC rule npc.2, so the ECO stage and every stage after it were built
-again. On that database ``make signoff`` passed sign-off and every own check
-and built the hand-off set, and ``signoff run --release`` passed on the
-project's checkout. Each figure is given once, in a table or sentence that
-names its source. The sources are sign-off's own run (``build/signoff/kvtr_engine``,
+The figures are those of release 1.4 (run 31, commit a1e74ea). Run 31 is a
+clean clone of commit d1b57ca, built by ``make signoff`` from RTL to GDS. On
+that database ``make signoff`` passed sign-off (SIGNOFF PASS, 29 checks) and
+every own check and built the hand-off set. The clone was then brought to
+commit a1e74ea, which changes only the macro derate check and the hand-off
+timing reports (``flow/paths.tcl``), so the timing reports of the hand-off
+set were written again and the macro derate check was run again on it. Each
+figure is given once, in a table or sentence that names its source. The
+sources are sign-off's own run (``build/signoff/kvtr_engine``,
 ``report.json``), the hand-off set, and the commands named beside the
-figures. ``python3 scripts/integration_figures.py`` prints every figure here
-that a build holds, for both grades.
+figures. ``python3 scripts/integration_figures.py`` prints most of the
+figures here that a build holds, for both grades, and *Renewing the figures*
+names where the others come from.
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade and mode (run 30, hand-off timing reports)
+   * - Grade and mode (run 31, hand-off timing reports)
      - ss setup / hold (ns)
      - tt setup / hold (ns)
      - ff setup / hold (ns)
    * - 90 MHz, ``func``
-     - 0.162 / 0.427
-     - 2.014 / 0.173
-     - 2.720 / 0.081
+     - 0.091 / 0.354
+     - 1.917 / 0.167
+     - 2.640 / 0.071
    * - 75 MHz, ``func``
-     - 1.824 / 0.427
-     - 3.805 / 0.173
-     - 4.452 / 0.081
+     - 1.769 / 0.354
+     - 3.990 / 0.167
+     - 4.634 / 0.071
    * - ``shift``, both grades
-     - 13.718 / 0.427
-     - 16.517 / 0.173
-     - 17.600 / 0.081
+     - 13.682 / 0.354
+     - 16.506 / 0.167
+     - 17.594 / 0.071
 
-The 90 MHz figures are the same as sign-off's own (``report.json``, run 30).
+The 90 MHz figures are the same as sign-off's own (``report.json``, run 31).
 At 75 MHz the worst setup path at ss runs between the clocks, from
 ``scan_in[5]`` into ``u_regs.write_ready_reg`` on ``cfg_clk``
 (``timing/75mhz_func_slow.rpt``).
@@ -88,7 +89,7 @@ Hand-off set
 
 ``make handoff`` writes the set into ``build/kvtr_engine/handoff/``, each
 file from the final database and its three extractions. ``SHA256SUMS`` in the
-same folder lists every file, 39 in run 30. The GDS is the one that
+same folder lists every file, 39 in run 31. The GDS is the one that
 sign-off judged (the same SHA-256 as in its ``report.json``). Nothing of the
 set is committed except the release run's cell listing and short excerpts of
 its timing and power reports, which ``scripts/release_record.py`` writes into
@@ -156,17 +157,17 @@ nearest the clock's mean arrival. ``func.sdc`` takes its core period from
 for the 75 MHz files. The hand-off files state the same budgets as plain
 numbers. ``scripts/handoff_sdc.tcl`` measures each clock's mean arrival at
 the corner, adds it to each input budget and takes it off each output budget.
-At the slow corner of run 30, for example, the 5.3 ns input budget of the
-sample stream becomes 5.3 + 4.897 = 10.197 ns after the ``clk`` port's edge
+At the slow corner of run 31, for example, the 5.3 ns input budget of the
+sample stream becomes 5.3 + 4.751 = 10.051 ns after the ``clk`` port's edge
 (``kvtr_engine_func_slow.sdc``). The script then times the written file in a
 second session and compares every port's slack with the flow's constraints.
 The two differ by the reference register's offset under the 5% derates (its
-late arrival in setup checks and its early one in hold checks, 0.245 ns
-either side of the mean for ``clk`` at ss in run 30). In run 30 every port
-moved by exactly that offset, to within 0.0001 ns, in all nine files, the
-three 75 MHz files included (``make handoff``). Each file's header names its
-database, extraction, mode, corner, grade and clock periods and gives both
-means. The 75 MHz files differ from the 90 MHz ones only in the periods, the
+late arrival in setup checks and its early one in hold checks, 0.237 ns
+after and 0.238 ns before the mean for ``clk`` at ss in run 31). In run 31
+every port moved by exactly that offset, to within 0.0001 ns, in all nine
+files, the three 75 MHz files included (``make handoff``). Each file's header
+names its database, extraction, mode, corner, grade and clock periods and
+gives both means. The 75 MHz files differ from the 90 MHz ones only in the periods, the
 reset bounds and the test ports' budgets, which follow the period.
 
 Every constraint file times the SRAM macros as sign-off does. Their only
@@ -174,9 +175,20 @@ timing view is typical, so their late delays and setup checks are derated by
 1.98 and their early delays by 0.90. Each hold check keeps the library's
 figure (early check derate 1.0), and the macro clock pins (``clk0``,
 ``clk1``) carry 0.11 ns of hold uncertainty in place of the clocks' 0.05 ns.
-Every macro hold requirement is therefore +0.054 ns against the library's
--0.056 ns, in both modes and in every hand-off constraint file (macro derate
-check of ``make signoff``, run 30).
+The same pins also carry the clocks' 0.4 ns of setup uncertainty, because an
+uncertainty set on a pin replaces the clock's for setup and hold alike, and a
+side that the pin is not given has none. Every macro hold requirement is
+therefore +0.054 ns against the library's -0.056 ns, and every macro setup
+requirement at least 1.98 x 0.103 + 0.4 = +0.604 ns, in both modes and in
+every hand-off constraint file (``make derate`` on the hand-off set of
+run 31).
+
+Each hand-off timing report gives the worst setup and hold slack into the
+325 input pins of the SRAM macros (the line ``SRAM macro inputs``). In run 31
+the worst setup slack is +2.092 ns at ss in the 90 MHz ``func`` files
+(+4.314 ns at 75 MHz, +30.981 ns in ``shift``), on ``addr1[7]`` of
+``u_sb1.u_mem``, and the worst hold slack is +0.392 ns at ff in every mode and
+grade, on ``din0[5]`` of ``u_sv1.u_mem``.
 
 Each Liberty model is written in an OpenROAD session of its own, with only
 that corner's cell library and parasitics loaded. With several corners loaded
@@ -193,7 +205,7 @@ Outline and pins
 
 Pins are given by their centres from the block's lower left corner, as the
 abstract check prints them (``build/flow/reports/abstract_check.txt``, written
-by ``make handoff``, run 30).
+by ``make handoff``, run 31).
 
 .. list-table::
    :header-rows: 1
@@ -228,19 +240,19 @@ by ``make handoff``, run 30).
      - see *Power grid*
 
 The outline is 2,587.2 um by 1,617.0 um, the same in the LEF and the DEF
-(run 30). Every pin lies inside the outline with its outer edge on it, in the
-LEF, the DEF and the GDS. In the LEF of run 30 the stream pins are 0.8 um
+(run 31). Every pin lies inside the outline with its outer edge on it, in the
+LEF, the DEF and the GDS. In the LEF of run 31 the stream pins are 0.8 um
 long on met3, the south pins 0.485 um long on met2, and ``clk`` and
 ``cfg_clk`` 2 um long on met2. Both clock ports are ``USE CLOCK`` in the
 abstract. The abstract obstructs every layer over the outline and nowhere
 beyond it.
 
 The block's cells, wells and grid stay 9.9 um inside the outline (GDS
-extents in the abstract check, run 30). Its
+extents in the abstract check, run 31). Its
 signal wires keep 1 um from the outline, except where a pin's own wire comes
 in: the routing layers that run along each edge are obstructed in a 1 um
 strip beside it, and the layers that cross it end there only at a pin. The
-floorplan check holds every routed shape to this. In run 30, 243 wire shapes
+floorplan check holds every routed shape to this. In run 31, 225 wire shapes
 lie within 1 um of the outline, every one in its own pin's approach
 (``make check-final``).
 
@@ -253,7 +265,7 @@ meets it from inside.
 
 ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot``, ``axi_awprot``,
 ``axi_wdata[31:24]`` and ``axi_wstrb[3]`` are not read inside the block and
-carry no load (zero capacitance and no arcs in the models of run 30).
+carry no load (zero capacitance and no arcs in the models of run 31).
 
 Power grid
 ----------
@@ -261,7 +273,7 @@ Power grid
 The block's supplies are ``VPWR`` and ``VGND``. Its pins are its met5 straps,
 which run east to west across the core and alternate between the two nets.
 Below them, met4 straps and the met1 rails are internal. The straps below are
-from the abstract check of run 30.
+from the abstract check of run 31.
 
 .. list-table::
    :header-rows: 1
@@ -302,19 +314,20 @@ points where the chip feeds them.
    :header-rows: 1
 
    * - Rail
-     - Static drop (run 30, sign-off, tt, 90 MHz)
+     - Static drop (run 31, sign-off, tt, 90 MHz)
      - Worst at
    * - ``VPWR``
      - 0.274 mV (0.0152%)
      - ``u_sv3.u_mem``
    * - ``VGND``
-     - 0.413 mV (0.0229%)
-     - ``place11645``, a ``buf_2`` at (541.42, 674.56) um
+     - 0.332 mV (0.0184%)
+     - ``clkrelay_217102``, a ``clkbuf_16`` of the clock tree at
+       (1,310.08, 456.96) um
 
 The specification allows 3% a rail, 54 mV at 1.8 V, shared between the
-block and the chip because their drops add. The block takes 0.41 mV of it,
+block and the chip because their drops add. The block takes 0.33 mV of it,
 which leaves the rest to the chip's grid and to the straps themselves. At the
-full-load power under *Power* each copy draws 35.9 mA at 1.8 V at 90 MHz.
+full-load power under *Power* each copy draws 35.7 mA at 1.8 V at 90 MHz.
 The drop at 75 MHz was not computed.
 
 Clocks
@@ -336,34 +349,34 @@ grades.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (run 30)
+   * - Corner (run 31)
      - ``clk`` mean (ns)
      - ``clk`` model range (ns)
      - ``cfg_clk`` mean (ns)
      - ``cfg_clk`` model range (ns)
    * - ss 1.60 V 100 C
-     - 4.897
-     - 3.164 to 4.890
-     - 4.874
-     - 4.608 to 4.746
+     - 4.751
+     - 3.328 to 4.817
+     - 4.814
+     - 4.505 to 4.663
    * - tt 1.80 V 25 C
-     - 2.711
-     - 1.723 to 2.809
-     - 2.771
-     - 2.620 to 2.694
+     - 2.626
+     - 1.817 to 2.718
+     - 2.739
+     - 2.570 to 2.655
    * - ff 1.95 V -40 C
-     - 1.796
-     - 1.133 to 1.866
-     - 1.834
-     - 1.736 to 1.787
+     - 1.740
+     - 1.193 to 1.808
+     - 1.813
+     - 1.710 to 1.762
 
 Means are from sign-off's ``clock_arrival`` figures in ``report.json``,
 ranges from the rising-edge arcs of the three models. The lower end of the
 ``clk`` range is the SRAM clock pins, which stand on their own gates ahead of
 the register tree. A mean can exceed the model's upper end (``cfg_clk`` at
-every corner, ``clk`` at ss), because the mean includes the ``clkbuf_8`` at
-the port and the model does not. The ``clk`` mean moves by 3.10 ns between ss
-and ff, and the chip's tree must track that.
+every corner), because the mean includes the ``clkbuf_8`` at the port and the
+model does not. The ``clk`` mean moves by 3.01 ns between ss and ff, and the
+chip's tree must track that.
 
 The chip's tree must allow for this latency. Each copy's clock pins are
 sinks with the models' insertion delay, so the registers around a copy are
@@ -377,50 +390,50 @@ The block closes with ``cfg_clk`` anywhere from 0.25 ns before to 0.25 ns
 after ``clk`` at its pins, at every corner, in both modes and in both grades,
 because the constraints give those paths 0.25 ns of uncertainty on top of
 each clock's own. The slack that they keep beyond that is in the timing
-reports of the hand-off set (``make handoff``, run 30).
+reports of the hand-off set (``make handoff``, run 31).
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade and mode (run 30)
+   * - Grade and mode (run 31)
      - Corner
      - ``clk`` to ``cfg_clk`` setup / hold (ns)
      - ``cfg_clk`` to ``clk`` setup / hold (ns)
    * - 90 MHz, ``func``
      - ss
-     - 0.713 / 1.086
-     - 2.390 / 1.028
+     - 0.658 / 1.135
+     - 2.417 / 1.130
    * - 90 MHz, ``func``
      - tt
-     - 2.896 / 0.370
-     - 3.565 / 0.398
+     - 2.879 / 0.342
+     - 3.577 / 0.456
    * - 90 MHz, ``func``
      - ff
-     - 3.624 / 0.111
-     - 4.023 / 0.142
+     - 3.615 / 0.106
+     - 4.031 / 0.187
    * - 75 MHz, ``func``
      - ss
-     - 1.824 / 1.086
-     - 3.501 / 1.028
+     - 1.769 / 1.135
+     - 3.528 / 1.130
    * - 75 MHz, ``func``
      - tt
-     - 4.007 / 0.370
-     - 4.676 / 0.398
+     - 3.990 / 0.342
+     - 4.688 / 0.456
    * - 75 MHz, ``func``
      - ff
-     - 4.735 / 0.111
-     - 5.134 / 0.142
+     - 4.726 / 0.106
+     - 5.142 / 0.187
    * - ``shift``, both grades
      - ss, tt, ff
-     - hold as in ``func``, setup at least 15.158
-     - hold as in ``func``, setup at least 16.835
+     - hold as in ``func``, setup at least 15.103
+     - hold as in ``func``, setup at least 16.862
 
 A ``cfg_clk`` port that rises after ``clk`` takes its lag from the hold of the
 paths into ``cfg_clk``, and one that rises first takes its lead from the hold
 of the paths into ``clk``. The hold slack is the same in both grades, because
-the checks compare the same edges. Release 1.3 therefore supports ``cfg_clk``
-at each copy's pins up to 0.361 ns after and 0.392 ns before ``clk`` (0.25 ns
-plus the hold slack at ff in run 30), in both grades, each clock's own 50 ps
+the checks compare the same edges. Release 1.4 therefore supports ``cfg_clk``
+at each copy's pins up to 0.356 ns after and 0.437 ns before ``clk`` (0.25 ns
+plus the hold slack at ff in run 31), in both grades, each clock's own 50 ps
 of uncertainty kept. The chip divides ``cfg_clk`` through a flip-flop and its
 own tree, and must keep the two trees within that window at every corner.
 
@@ -485,73 +498,73 @@ which an input must stay.
 .. list-table::
    :header-rows: 1
 
-   * - Ports (run 30 models)
+   * - Ports (run 31 models)
      - ss latest / hold (ns)
      - ff latest / hold (ns)
      - ss clock to output, max (ns)
      - ff clock to output, min (ns)
    * - ``smp_valid``, ``smp_data``, ``smp_first``, ``smp_last``
-     - 0.153 / 3.533
-     - 0.184 / 1.346
+     - -0.080 / 3.082
+     - 0.130 / 1.191
      -
      -
    * - ``smp_ready``
      -
      -
-     - 5.941
-     - 2.169
+     - 5.899
+     - 2.154
    * - ``dec_ready``
-     - 1.521 / 3.381
-     - 0.659 / 1.317
+     - 1.250 / 3.162
+     - 0.527 / 1.195
      -
      -
    * - ``dec_valid``, ``dec_data``, ``dec_first``, ``dec_last``
      -
      -
-     - 6.733
-     - 2.051
+     - 6.574
+     - 1.979
    * - AXI4-Lite inputs
-     - -0.543 / 3.591
-     - 0.004 / 1.402
+     - -0.647 / 3.549
+     - -0.022 / 1.386
      -
      -
    * - AXI4-Lite outputs
      -
      -
-     - 6.833
-     - 2.024
+     - 6.598
+     - 2.036
    * - ``scan_in``
-     - 1.129 / 3.565
-     - 0.669 / 1.372
+     - 0.916 / 3.417
+     - 0.602 / 1.336
      -
      -
    * - ``scan_out``
      -
      -
-     - 7.381
-     - 2.272
+     - 7.214
+     - 2.246
    * - ``rst_n``, ``cfg_rst_n``
-     - 3.920 / none
-     - 1.533 / none
+     - 3.765 / none
+     - 1.481 / none
      -
      -
 
 Clock-to-output figures are interpolated at the load named above, over both
 output edges. A negative "latest" means that the input must arrive that long
 before the clock pin rises. The hold arcs are long because they carry the
-insertion delay. For example, at ss ``smp_data`` must stay until 3.533 ns
-after the ``clk`` pin rises. A front end clocked 4.897 ns after that pin, as
+insertion delay. For example, at ss ``smp_data`` must stay until 3.082 ns
+after the ``clk`` pin rises. A front end clocked 4.751 ns after that pin, as
 *Clocks* asks, changes its outputs well after that. The resets have a setup
 arc to their synchronizers and no hold arc, since the constraints check no
 hold on them. ``scan_en`` and ``test_mode`` have no arc to a clock
 in the models, because ``func`` holds them by case analysis.
 
-The largest input capacitances in the slow model of run 30 are 55.1 fF on
-``cfg_clk``, 52.2 fF on ``clk``, 43.3 fF on ``axi_araddr[4]``, 40.2 fF on
-``scan_en``, 37.8 fF on ``test_mode``, 34.8 fF on ``axi_wdata[15]``,
-29.2 fF on ``scan_in[7]``, 26.7 fF on ``scan_in[2]``, 26.6 fF on
-``axi_wdata[5]`` and 24.3 fF on ``smp_data[19]``. Every other input is below
-20 fF.
+The largest input capacitances in the slow model of run 31 are 55.1 fF on
+``cfg_clk``, 52.1 fF on ``clk``, 48.5 fF on ``axi_araddr[3]``, 43.1 fF on
+``axi_araddr[4]``, 37.9 fF on ``test_mode``, 35.5 fF on ``scan_en``,
+33.4 fF on ``axi_wdata[15]``, 30.1 fF on ``scan_in[7]``, 26.7 fF on
+``axi_wdata[5]``, 23.2 fF on ``axi_wdata[14]``, 22.1 fF on ``axi_wdata[9]``
+and 20.5 fF on ``axi_wdata[4]``. Every other input is below 20 fF.
 
 Resets
 ------
@@ -605,7 +618,7 @@ Test
 holds eight scan chains, chain n running from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 and 1 hold 241 flip-flops and chains 2 to 7 hold
 240, 1,922 in all (``build/flow/reports/scan_chains.txt`` and
-``make check-final``, run 30).
+``make check-final``, run 31).
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high and both resets
 high, and drives one clock of 25 MHz or slower into ``clk`` and ``cfg_clk``
@@ -628,32 +641,32 @@ is given for it.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 30, 90 MHz)
+   * - Figure (run 31, 90 MHz)
      - One copy
      - Source
    * - full load, whole block (estimate)
-     - 64.60 mW, of it 18.47 mW in the macros
+     - 64.19 mW, of it 18.47 mW in the macros
      - sign-off
    * - full load, standard cells
-     - 45.26 mW
+     - 44.90 mW
      - ``make power``
    * - idle, standard cells
-     - 1.962 mW, 4.33% of full load (limit 15%)
+     - 1.914 mW, 4.26% of full load (limit 15%)
      - ``make power``
    * - idle, whole block (estimate)
-     - 2.038 mW
+     - 1.990 mW
      - ``make power``
    * - clock network, full load / idle
-     - 11.314 / 1.842 mW
+     - 10.979 / 1.794 mW
      - ``make power``
    * - clock network, always-on part (no gate above it), full load / idle
-     - 1.992 / 1.839 mW
+     - 1.939 / 1.791 mW
      - ``make power``
 
 .. list-table::
    :header-rows: 1
 
-   * - Macro (estimate, run 30, 90 MHz)
+   * - Macro (estimate, run 31, 90 MHz)
      - Full load (mW)
      - Idle (mW)
    * - ``u_sv0.u_mem`` to ``u_sv4.u_mem``
@@ -675,7 +688,7 @@ in the hand-off set. The specification allows 4 mW a macro. The clock network
 is the timer's clock group: the tree's buffers, delay cells and clock gates
 with the switching of every clock net, register clock pins included. The
 registers' own internal clock power stays with the sequential cells. Eight
-copies draw about 517 mW at full load and 16.3 mW in idle at 90 MHz. When
+copies draw about 513 mW at full load and 15.9 mW in idle at 90 MHz. When
 all eight idle, the root clock gates close, and the always-on branch with the
 root gate's copies, the configuration interface and leakage draw power.
 
@@ -781,132 +794,132 @@ sectors. These figures are the model's, from runs whose script is not in the
 repository, and the seeds of the ratio and roll-off runs are not in it
 either. Runs of 102 sectors depend on the seed.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-A chip that placed release 1.2 can place release 1.3 in the same spot. The
+A chip that placed release 1.3 can place release 1.4 in the same spot. The
 outline, pins, power grid, macros, interface and RTL are unchanged, so the
-chip's connections and its software stay as they are. Release 1.3 is a new
-layout, though, and every file of its hand-off set (GDS, LEF, both netlists,
-SPEF, Liberty models and constraints) replaces release 1.2's. Files of the
-two releases must not be mixed, because the netlists, parasitics and models
-describe different layouts.
+chip's connections and its software stay as they are. Release 1.4 is a new
+layout, though, because placement is timing-driven and every stage of the
+flow read the new constraints. Every file of its hand-off set (GDS, LEF, both
+netlists, SPEF, Liberty models, constraints and reports) replaces release
+1.3's. Files of the two releases must not be mixed, because the netlists,
+parasitics and models describe different layouts.
 
-The flow now keeps clock buffers and inverters out of every resizing step,
-so none of them drives a data net. The cell listing of a rebuild of release
-1.2 finds 457 clock cells on data nets, 87 of them ``clkbuf_16``. The
-listing in release 1.3's hand-off set finds 16, every one a clock delay
-buffer of drive 1 (``clkdlybuf4s25_1``).
+Release 1.3's constraint files, and its sign-off, timed every setup check at
+a macro input without the 0.4 ns of setup uncertainty. Their macro clock pins
+carried the 0.11 ns of hold uncertainty alone, so a macro setup requirement
+there could be as small as 1.98 x 0.103 = +0.204 ns. Release 1.4's files
+give the same pins the 0.4 ns as well, as *Hand-off set* describes, and every
+macro setup requirement is at least +0.604 ns. A chip that times the block flat with its own
+constraints should take the macro settings from the new files.
 
-The hand-off constraint files hold the macros' hold checks to the library's
-figure plus 0.11 ns, as *Hand-off set* describes. Release 1.2's files eased
-each check by 10% (early check derate 1.10) and kept the clocks' 0.05 ns, so
-every macro hold requirement there was -0.0116 ns, 5.6 ps easier than the
-library's figure with that uncertainty (-0.006 ns). A chip that times the block flat
-with its own constraints should take the macro settings from the new files.
-
-Release 1.2 is no longer signed off. Its ``clkbuf_16`` cells on data nets
-serve as buffers of a drive that the restricted cell list removes, and its
-constraints made every macro hold check easier than the library's figure, so
-it fails the cell listing and the macro derate check that release 1.3 passes.
+Run 30's layout meets the macro setup checks with the 0.4 ns too, with a
+worst slack of +2.410 ns at ss in ``func`` at 90 MHz (``flow/paths.tcl`` on
+run 30's database with release 1.4's constraints). Release 1.3 is
+nevertheless no longer signed off, because its constraint files fail the
+macro derate check. Release 1.2 is not signed off either, since its netlist has clock
+buffers of drive 16 on data nets and its early check derate of 1.10 eased
+every macro hold check.
 
 The figures below are those that a chip's timing and power budgets most
-often use. The rest of these notes give release 1.3's only.
+often use. The rest of these notes give release 1.4's only.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.2 (run 29)
      - Release 1.3 (run 30)
+     - Release 1.4 (run 31)
    * - 90 MHz ``func`` setup, ss / tt / ff (ns)
-     - 0.054 / 1.867 / 2.602
      - 0.162 / 2.014 / 2.720
+     - 0.091 / 1.917 / 2.640
    * - 90 MHz ``func`` hold, ss / tt / ff (ns)
-     - 0.374 / 0.161 / 0.083
      - 0.427 / 0.173 / 0.081
+     - 0.354 / 0.167 / 0.071
    * - 75 MHz ``func`` setup at ss (ns)
-     - 2.276
      - 1.824
+     - 1.769
    * - ``clk`` mean arrival, ss / ff (ns)
-     - 4.697 / 1.722
      - 4.897 / 1.796
+     - 4.751 / 1.740
    * - ``cfg_clk`` mean arrival, ss / ff (ns)
-     - 4.742 / 1.789
      - 4.874 / 1.834
+     - 4.814 / 1.813
    * - hold between the clocks at ff, into ``cfg_clk`` / into ``clk`` (ns)
-     - 0.119 / 0.168
      - 0.111 / 0.142
+     - 0.106 / 0.187
    * - ``cfg_clk`` window at the pins, after / before ``clk`` (ns)
-     - 0.369 / 0.418
      - 0.361 / 0.392
+     - 0.356 / 0.437
    * - sample inputs, ss latest / hold (ns)
-     - -0.040 / 3.312
      - 0.153 / 3.533
+     - -0.080 / 3.082
    * - ``dec_ready``, ss latest / hold (ns)
-     - 1.167 / 3.364
      - 1.521 / 3.381
+     - 1.250 / 3.162
    * - AXI4-Lite inputs, ss latest / hold (ns)
-     - -0.365 / 3.516
      - -0.543 / 3.591
+     - -0.647 / 3.549
    * - ``smp_ready`` clock to output, ss max / ff min (ns)
-     - 5.759 / 2.102
      - 5.941 / 2.169
+     - 5.899 / 2.154
    * - decision outputs clock to output, ss max / ff min (ns)
-     - 6.532 / 2.041
      - 6.733 / 2.051
+     - 6.574 / 1.979
    * - AXI4-Lite outputs clock to output, ss max / ff min (ns)
-     - 6.526 / 1.996
      - 6.833 / 2.024
+     - 6.598 / 2.036
    * - full load, whole block (estimate)
-     - 64.55 mW
      - 64.60 mW
+     - 64.19 mW
    * - idle, standard cells
-     - 2.030 mW (4.48%)
      - 1.962 mW (4.33%)
+     - 1.914 mW (4.26%)
    * - static drop, worst rail
-     - 0.274 mV (``VPWR``)
      - 0.413 mV (``VGND``)
+     - 0.332 mV (``VGND``)
 
 Changes from release 1.1
 ------------------------
 
-The changes from release 1.1 came with release 1.2, and release 1.3 keeps
-them. Its own changes are under *Changes from release 1.2*. The outline,
-pins, power grid, macros and interface are those of release 1.1 (abstract
-check of run 29 against that of run 22), so a chip that placed release 1.1
-can place release 1.3 in the same spot. What changed for the chip is the 90 MHz grade with its clock periods, hand-off constraints
-and reports for both grades, a new clock tree, and the handshake outputs.
+The changes from release 1.1 came with release 1.2, and later releases keep
+them. The outline, pins, power grid, macros and interface are those of
+release 1.1 (abstract check of run 29 against that of run 22, and of run 31
+against that of run 30), so a chip that placed release 1.1 can place release
+1.4 in the same spot. What changed for the chip is the 90 MHz grade with its
+clock periods, hand-off constraints and reports for both grades, a new clock
+tree, and the handshake outputs.
 ``smp_ready`` and ``dec_valid`` now leave from flip-flops of their own beside
 their pins on the free core clock, so their clock-to-output arcs are much
 shorter, while their edges after a reset are as before. The figures of
 release 1.1 below are given only for comparison and must not be used for
-release 1.3.
+release 1.4.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (run 22, built at 75 MHz)
-     - Release 1.3 (run 30, built at 90 MHz)
+     - Release 1.4 (run 31, built at 90 MHz)
    * - ``clk`` mean arrival at ss
      - 4.521 ns
-     - 4.897 ns
+     - 4.751 ns
    * - ``cfg_clk`` window at the pins, after / before ``clk``
      - 0.328 / 0.355 ns
-     - 0.361 / 0.392 ns
+     - 0.356 / 0.437 ns
    * - ``smp_ready`` clock to output, ss max
      - 9.920 ns
-     - 5.941 ns
+     - 5.899 ns
    * - decision outputs clock to output, ss max
      - 9.595 ns
-     - 6.733 ns
+     - 6.574 ns
    * - full load, whole block (estimate)
      - 54.05 mW at 75 MHz
-     - 64.60 mW at 90 MHz
+     - 64.19 mW at 90 MHz
    * - idle, standard cells
      - 1.528 mW at 75 MHz
-     - 1.962 mW at 90 MHz
+     - 1.914 mW at 90 MHz
    * - scan chains
      - 239 and 240 flip-flops a chain
      - 240 and 241 flip-flops a chain
@@ -929,6 +942,9 @@ where each comes from.
      - ``build/flow/reports/abstract_check.txt``, written by ``make handoff``
    * - worst slack and slack between the clocks, each grade
      - ``build/kvtr_engine/handoff/timing/*.rpt``, ``make handoff``
+   * - worst slack into the SRAM macro inputs
+     - the line ``SRAM macro inputs`` of the same reports, not printed by the
+       script
    * - model latency ranges, port arcs, input capacitance
      - ``kvtr_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``, ``make handoff``
    * - mean clock arrival, IR drop, full-load power of the block
@@ -941,7 +957,7 @@ where each comes from.
      - ``make check-final``, printed only
    * - port offsets of the hand-off constraints
      - ``make handoff``, printed only
-   * - macro hold requirements of the hand-off constraints
+   * - macro setup and hold requirements of the hand-off constraints
      - ``make derate``, printed only
    * - tolerated start error
      - ``python3 model/gen_cases.py --start-error --rate R``
