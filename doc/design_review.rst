@@ -251,7 +251,7 @@ Review of release 1.1
 
 Release 1.1 was read for the 90 MHz grade. Each row gives the finding, the
 change, and where it stands. Release 1.2 (run 29, ``runs/r29_release.rst``)
-closed L1, L3 and L4, and release 1.3 (run 30, ``runs/r30_release.rst``) keeps
+closed L1, L3 and L4, and release 1.4 (run 31, ``runs/r31_release.rst``) keeps
 them closed.
 
 .. list-table::
@@ -277,8 +277,9 @@ them closed.
        their pins.
      - Closed by run 29. The output ports passed at ss with +1.881 ns
        (release 1.1: +0.675 ns on ``dec_valid``), and ``dec_ready`` into the
-       output stream set the worst path (+0.054 ns). In run 30 the worst
-       setup path at ss is ``smp_first`` into the sample buffer (+0.162 ns). Both flip-flops run
+       output stream set the worst path (+0.054 ns). In run 31 the worst
+       setup path at ss is ``dec_ready`` into ``emitted_event_reg``
+       (+0.091 ns). Both flip-flops run
        on the free core clock without a clear: on the gated root clock
        ``dec_valid`` stayed unknown one edge too long in the reset simulation
        of run 28's netlist. The locked bench passes (12 of 12 runs, 520 cycles
@@ -292,7 +293,7 @@ them closed.
      - ``make power`` gives the clock network's power by tree level. The
        copies stand beside the root gate on its feed from the pin, and are
        held there while the tree builder runs.
-     - Open. Run 30's idle clock network draws 1.842 mW, 1.839 mW of it in
+     - Open. Run 31's idle clock network draws 1.794 mW, 1.791 mW of it in
        the always-on part (run 29: 1.910 mW), against the 1.22 mW aim (release 1.1's netlist at
        90 MHz: 1.717 mW). The always-on part holds both ports' trees up to the
        gates, the configuration tree with its balancing chain and the ungated

@@ -53,9 +53,8 @@ set were written again and the macro derate check was run again on it. Each
 figure is given once, in a table or sentence that names its source. The
 sources are sign-off's own run (``build/signoff/kvtr_engine``,
 ``report.json``), the hand-off set, and the commands named beside the
-figures. ``python3 scripts/integration_figures.py`` prints most of the
-figures here that a build holds, for both grades, and *Renewing the figures*
-names where the others come from.
+figures. ``python3 scripts/integration_figures.py`` prints every figure here
+that a build holds, for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -940,11 +939,9 @@ where each comes from.
      - Source
    * - pins, outline, met5 straps, pins off the outline
      - ``build/flow/reports/abstract_check.txt``, written by ``make handoff``
-   * - worst slack and slack between the clocks, each grade
+   * - worst slack, slack between the clocks and into the SRAM macro
+       inputs, each grade
      - ``build/kvtr_engine/handoff/timing/*.rpt``, ``make handoff``
-   * - worst slack into the SRAM macro inputs
-     - the line ``SRAM macro inputs`` of the same reports, not printed by the
-       script
    * - model latency ranges, port arcs, input capacitance
      - ``kvtr_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``, ``make handoff``
    * - mean clock arrival, IR drop, full-load power of the block

@@ -224,7 +224,7 @@ net's switching included, comes from ``report_power -instances``, and the
 levels must add up to the clock group within 2%. On release 1.1's netlist
 run at 90 MHz the idle clock network draws 1.717 mW, 1.714 mW of it at level
 0, on release 1.2's (run 29) 1.910 mW, 1.907 mW of it at level 0, and on
-release 1.3's (run 30) 1.842 mW, 1.839 mW of it at level 0. The 2% check has
+release 1.4's (run 31) 1.794 mW, 1.791 mW of it at level 0. The 2% check has
 not yet been seen to fail on a bad input.
 
 The script fails when:
@@ -478,8 +478,9 @@ relies on. ``scripts/release_record.py`` copies the hand-off set's cell
 listing into ``runs/`` under a header that names the run and commit (and the
 commit of the clean checkout, with ``--cloned``, where the build was brought
 to the release commit by a pull), and
-writes short excerpts of the hand-off timing reports (summary lines and the
-worst setup and hold path of each mode at each corner) and of the power
+writes short excerpts of the hand-off timing reports (summary lines, the
+SRAM macro inputs' worst slacks among them, and the worst setup and hold
+path of each mode at each corner) and of the power
 report. It stops without writing when the listing does not end in a pass with
 no instance outside the list, when the listing's checksum differs from the
 one in the set's ``SHA256SUMS``, or when a report or one of its sections is
@@ -734,12 +735,20 @@ committed, to see it fail:
    * - ``release_record.py``
      - the same without ``timing/shift_fast.rpt``
      - fails: the report is missing
+   * - ``release_record.py``
+     - run 30's hand-off set, whose timing reports predate the SRAM inputs'
+       summary line
+     - fails: summary lines missing in ``timing/func_slow.rpt``
    * - ``integration_figures.py``
      - run 15's ``report.json`` without the ``ir`` check
      - fails: no items of the ir check
    * - ``integration_figures.py``
      - run 15's fast model without its ``min_clock_tree_path`` arcs
      - fails: no rising clock-tree arcs on ``clk``
+   * - ``integration_figures.py``
+     - run 30's hand-off set, whose timing reports predate the SRAM inputs'
+       summary line
+     - fails: no slack into the SRAM macro inputs in ``timing/func_slow.rpt``
    * - ``clock_skew.tcl``
      - the routed database of run 7, a real miss
      - fails at the slow corner: 0.757 ns over both clocks, port registers

@@ -332,3 +332,13 @@ in ``signoff.csv``, written by ``signoff run --record``.
      - clean
      - 0.327
      - :doc:`r30_release`
+   * - 31
+     - 6
+     - release 1.4: fresh clone of d1b57ca (the SRAM clock pins carry the clocks' 0.4 ns setup uncertainty beside 0.11 ns of hold uncertainty) brought to a1e74ea (macro derate check reads the pins' uncertainty, hand-off reports give the SRAM inputs); ``make signoff`` and ``signoff run --release`` pass at 90 MHz; worst SRAM input setup +2.092 ns at ss; sign-off's clock latency 4.814 ns
+     - +0.091
+     - 0
+     - +0.071
+     - 0
+     - clean
+     - 0.326
+     - :doc:`r31_release`

@@ -219,7 +219,7 @@ def clock_section(libs, report):
 
 
 def between_clocks(handoff):
-    print("== worst slack and slack between the clocks, each grade (hand-off timing reports)")
+    print("== worst slack, slack between the clocks and into the SRAM macro inputs, each grade (hand-off timing reports)")
     for megahertz, prefix, modes in GRADES:
         for mode in modes:
             for corner, label in CORNERS:
@@ -233,10 +233,13 @@ def between_clocks(handoff):
                 lines = [line for line in text.split("\n") if re.match(r"(clk to cfg_clk|cfg_clk to clk):", line)]
                 if len(lines) != 2:
                     fail(f"{path}: no slack lines between the clocks")
+                macros = [line for line in text.split("\n") if line.startswith("SRAM macro inputs ")]
+                if len(macros) != 1 or "no path" in macros[0]:
+                    fail(f"{path}: no slack into the SRAM macro inputs")
                 worst = [line for line in text.split("\n") if line.startswith("worst ")]
                 if len(worst) != 2:
                     fail(f"{path}: no worst setup and hold slack")
-                print(f"  {megahertz} MHz {mode:5s} {label:16s} clk {period.group(1)} ns | " + " | ".join(worst + lines))
+                print(f"  {megahertz} MHz {mode:5s} {label:16s} clk {period.group(1)} ns | " + " | ".join(worst + lines + macros))
 
 
 def ports_section(libs):

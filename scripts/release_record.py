@@ -76,8 +76,8 @@ def timing(handoff):
             text = read(report)
             head = text.split("\n\n", 1)[0].split("\n")
             summary = [line for line in text.split("\n")
-                       if re.match(r"(worst (setup|hold) slack|clk to cfg_clk|cfg_clk to clk)", line)]
-            if len(summary) != 4 or not head[0].startswith(DESIGN):
+                       if re.match(r"(worst (setup|hold) slack|clk to cfg_clk|cfg_clk to clk|SRAM macro inputs)", line)]
+            if len(summary) != 5 or not head[0].startswith(DESIGN):
                 fail(f"{report}: summary lines missing")
             if any("no path" in line for line in summary[:2]):
                 fail(f"{report}: a worst slack reads 'no path'")

@@ -7,65 +7,70 @@ data bit and the sample phase together: interpolators at P = 6 phase offsets,
 a 1+D branch-metric unit, 12 add-compare-select units with modulo metrics, a
 survivor memory in five SRAM macros and a traceback with a reorder macro. It
 is a flat sky130 block (`sky130_fd_sc_hd` and the kit's SRAM macros),
-built on the product's restricted cell list. Release 1.3 is signed off at
+built on the product's restricted cell list. Release 1.4 is signed off at
 90 MHz; the same layout serves the 75 MHz product, timed on the 90 MHz
 database.
 
 ![Routed layout](runs/layout.png)
 
-The signed-off release is **release 1.3, commit 20526a1**. Run 30 built it:
-a clean clone of commit f2d10af built by `make` from the RTL to GDS, brought
-forward to 20526a1 (the timing ECO stage moves an `and2_0` off an abutting
-`o21ai_0`, for rule npc.2), so the ECO stage and everything after it were
-built again. On 20526a1, `make signoff` passed the whole sign-off run and
+The signed-off release is **release 1.4, commit a1e74ea**. Run 31 built it:
+a fresh clone of commit d1b57ca built by `make signoff` from the RTL to GDS,
+brought forward to a1e74ea, which changes only the macro derate check and
+the hand-off timing reports, so those reports were written again and the
+derate check run on them. `make signoff` passed the whole sign-off run and
 every own check and wrote the hand-off set, and `signoff run --release`
 from the project's checkout gives SIGNOFF PASS in both modes and at every
-corner with nothing open; `signoff/pending` is empty. The content stamps
-show every stage's inputs equal to those of 20526a1, and the later commits
-change only documents, records and `runs/signoff.csv` (renewed from run 30
-by `signoff run --record`), but a fresh clone was not built from the start. The run record is `runs/r30_release.rst`, with the table of release
-1.2 against release 1.3, its cell listing (`runs/r30_release_cells.txt`) and
-report excerpts (`runs/r30_release_excerpts.txt`).
+corner with nothing open; `signoff/pending` is empty. The later commits
+change only documents, records and `runs/signoff.csv` (renewed from run 31
+by `signoff run --record`). The run record is `runs/r31_release.rst`, with
+the table of release 1.3 against release 1.4, its cell listing
+(`runs/r31_release_cells.txt`) and report excerpts
+(`runs/r31_release_excerpts.txt`).
 
-Release 1.2 (commit 8d58162) is no longer signed off. Its routed netlist has
-87 `clkbuf_16` and 370 other clock buffers, inverters and delay buffers on
-data nets. The cell list does not allow a buffer of drive 16 there, and the
-listing of that release could not show it. Its constraints set an early check
-derate of 1.10 on the SRAM macros, which made every macro hold check 5.6 ps
-easier than the library's figure. Release 1.3 mends both on a new layout. Releases 1.2, 1.1 (commit 2a2dbc1, 75 MHz)
-and 1.0 (commit 05cd4e6) stay buildable at their commits.
+Release 1.3 (commit 20526a1) is no longer signed off. Its constraints gave
+the SRAM macros' clock pins a hold uncertainty alone, which takes the place
+of the clock's on both sides, so every setup check at a macro input was
+timed without the 0.4 ns of setup uncertainty, in sign-off and in its
+hand-off constraint files. Its layout meets those checks with the 0.4 ns
+(worst +2.410 ns at ss), but its constraint files fail the macro derate
+check. Release 1.2 (commit 8d58162) is not signed off either: its routed
+netlist has 87 `clkbuf_16` on data nets, and its early check derate of 1.10
+made every macro hold check 5.6 ps easier than the library's figure.
+Releases 1.3, 1.2, 1.1 (commit 2a2dbc1, 75 MHz) and 1.0 (commit 05cd4e6)
+stay buildable at their commits.
 
-Release 1.3's figures (90 MHz, run 30):
+Release 1.4's figures (90 MHz, run 31):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 90 MHz (11.111 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.162 ns at ss, +2.014 ns at tt, +2.720 ns at ff, `func` | run 30, sign-off |
-| 75 MHz grade | timed on the same database | +1.824 ns at ss, +3.805 ns at tt, +4.452 ns at ff (hand-off reports; not signed off on its own) | run 30, `make handoff` |
-| Configuration clock | 45 MHz (22.222 ns), edge-aligned with `clk` | timed with `clk` as related clocks with 0.25 ns of port skew either way; hold between the clocks +0.111 and +0.142 ns at ff | run 30, sign-off |
-| Hold | 50 ps uncertainty, at least +0.050 ns at every corner | +0.081 ns at ff, +0.173 ns at tt, +0.427 ns at ss, both modes | run 30, sign-off |
-| SRAM hold checks | at least as strict as the macros' typical view | early check derate 1.0 and 0.11 ns of hold uncertainty at the macros' clock pins: every macro hold requirement +0.054 ns against the library's -0.056 ns, both modes and every hand-off constraint file (`make derate`) | run 30 |
-| Shift mode | 25 MHz tester clock on both ports | setup +13.718 ns at ss; hold as in `func` | run 30, sign-off |
-| Clock insertion | (review finding I1) at most 5.0 ns mean at ss | 4.897 ns (`clk`; `cfg_clk` 4.874 ns) at ss, 2.771 ns at tt, 1.834 ns at ff (`cfg_clk`) | run 30, sign-off |
+| Core clock, setup | 90 MHz (11.111 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.091 ns at ss, +1.917 ns at tt, +2.640 ns at ff, `func` | run 31, sign-off |
+| 75 MHz grade | timed on the same database | +1.769 ns at ss, +3.990 ns at tt, +4.634 ns at ff (hand-off reports; not signed off on its own) | run 31, `make handoff` |
+| Configuration clock | 45 MHz (22.222 ns), edge-aligned with `clk` | timed with `clk` as related clocks with 0.25 ns of port skew either way; hold between the clocks +0.106 and +0.187 ns at ff | run 31, sign-off |
+| Hold | 50 ps uncertainty, at least +0.050 ns at every corner | +0.071 ns at ff, +0.167 ns at tt, +0.354 ns at ss, both modes | run 31, sign-off |
+| SRAM setup checks | 0.4 ns uncertainty on every path | the macros' clock pins carry the clocks' 0.4 ns: every macro setup requirement at least +0.604 ns against the library's +0.103 ns; worst macro input +2.092 ns at ss, `func` (hand-off reports) | run 31, `make derate`, `make handoff` |
+| SRAM hold checks | at least as strict as the macros' typical view | early check derate 1.0 and 0.11 ns of hold uncertainty at the macros' clock pins: every macro hold requirement +0.054 ns against the library's -0.056 ns, both modes and every hand-off constraint file (`make derate`); worst macro input +0.392 ns at ff | run 31 |
+| Shift mode | 25 MHz tester clock on both ports | setup +13.682 ns at ss; hold as in `func` | run 31, sign-off |
+| Clock insertion | (review finding I1) at most 5.0 ns mean at ss | 4.814 ns (`cfg_clk`; `clk` 4.751 ns) at ss, 2.739 ns at tt, 1.813 ns at ff (`cfg_clk`) | run 31, sign-off |
 | Throughput | at most 560 cycles a sector | 520 cycles | bench `test=workload` |
-| Instances | about 37,000 | 42,526 after synthesis in sign-off's count (P = 6) | run 30 |
-| Outline | 1.6:1, 45% starting utilization, die at most 4,184,000 um2 | 2,587.2 um x 1,617 um die (4,183,502 um2); 47.7% utilization routed (`make check-final`) | run 30 |
-| Boundary | (review finding I3) no shape outside the outline, signal wires 1 um inside it | every pin inside with its outer edge on the outline; 243 wire shapes within 1 um, all at their own pins; abstract and GDS inside the outline | run 30 |
-| Flip-flops behind clock gates | at least 92% | 98.3% of 1,922 (`make gated-share-final`) | run 30 |
-| Cell list | no excluded instance, no logic cell or buffer of drive 12 or 16 | 0 of 351,888 instances outside the list, fill and taps included; clock nets traced to 2,001 of 2,001 clock pins, no clock buffer or inverter on a data net, 16 `clkdlybuf4s25_1` (drive 1) on data nets (`make listing-final`) | run 30 |
-| Clock skew | within 0.6 ns over both clocks | 0.368 ns at ss, 0.230 ns at ff (`make clock-skew-final`) | run 30 |
-| Port registers | within 0.2 ns of their clock's mean (review finding R5) | +0.125 ns at ss, +0.120 ns at ff (`make clock-skew-final`); sign-off's port skew 0.169 ns of its 0.5 ns | run 30 |
-| Clock-pin slew | sign-off's 150 ps at tt | 122 ps at tt, none of 1,922 pins over | run 30, sign-off |
-| Slew and load | 0.5 ns, Liberty's load limits | no pin over either limit at any corner; worst 0.444 ns at ss, `u_sb0` address | run 30, sign-off |
-| Scan | eight chains, lengths within one | 8 chains of 240 and 241; shift simulation passes (`make scan-shift`) | run 30 |
-| Reset | no control output unknown after reset | 11 control outputs known from the fourth edge after release on the RTL and the routed netlist (`make reset-x`) | run 30 |
-| Power at full load | | 64.6 mW (macros 18.5 mW against the 32 mW goal, an estimate), tt | run 30, sign-off |
-| Clock network power | (review finding L2) at most 1.22 mW idle | 11.31 mW at full load, **1.84 mW idle** (1.839 mW always-on), not met (`make power`) | run 30 |
-| Idle power | at most 15% of full load (standard cells) | 4.33% (1.96 of 45.26 mW) (`make power`) | run 30 |
-| SRAM power | at most 4 mW a macro (estimate) | 3.191 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 30 |
-| Static IR drop | within 3% per rail | 0.023% (0.41 mV) worst | run 30, sign-off |
-| DRC, LVS, antennas | clean | DRC clean, LVS clean, no antenna violation, no router violation | run 30, sign-off |
-| Gate simulation | the bench on both netlists | 24 of 24 runs pass | run 30, sign-off |
-| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of lines and branches; 27 of 30 and 18 of 20 mutants caught | run 30, sign-off |
+| Instances | about 37,000 | 42,526 after synthesis in sign-off's count (P = 6) | run 31 |
+| Outline | 1.6:1, 45% starting utilization, die at most 4,184,000 um2 | 2,587.2 um x 1,617 um die (4,183,502 um2); 47.7% utilization routed (`make check-final`) | run 31 |
+| Boundary | (review finding I3) no shape outside the outline, signal wires 1 um inside it | every pin inside with its outer edge on the outline; 225 wire shapes within 1 um, all at their own pins; abstract and GDS inside the outline | run 31 |
+| Flip-flops behind clock gates | at least 92% | 98.3% of 1,922 (`make gated-share-final`) | run 31 |
+| Cell list | no excluded instance, no logic cell or buffer of drive 12 or 16 | 0 of 351,596 instances outside the list, fill and taps included; clock nets traced to 2,001 of 2,001 clock pins, no clock buffer or inverter on a data net, 14 clock delay buffers of drive 1 (`clkdlybuf4s25_1`, `clkdlybuf4s18_1`) on data nets (`make listing-final`) | run 31 |
+| Clock skew | within 0.6 ns over both clocks | 0.449 ns at ss, 0.215 ns at ff (`make clock-skew-final`) | run 31 |
+| Port registers | within 0.2 ns of their clock's mean (review finding R5) | +0.165 ns at ss, +0.114 ns at ff (`make clock-skew-final`); sign-off's port skew 0.169 ns of its 0.5 ns | run 31 |
+| Clock-pin slew | sign-off's 150 ps at tt | 117 ps at tt, none of 1,922 pins over | run 31, sign-off |
+| Slew and load | 0.5 ns, Liberty's load limits | no pin over either limit at any corner; worst 0.4445 ns at ss, `u_sv3` address | run 31, sign-off |
+| Scan | eight chains, lengths within one | 8 chains of 240 and 241; shift simulation passes (`make scan-shift`) | run 31 |
+| Reset | no control output unknown after reset | 11 control outputs known from the fourth edge after release on the RTL and the routed netlist (`make reset-x`) | run 31 |
+| Power at full load | | 64.2 mW (macros 18.5 mW against the 32 mW goal, an estimate), tt | run 31, sign-off |
+| Clock network power | (review finding L2) at most 1.22 mW idle | 10.98 mW at full load, **1.79 mW idle** (1.791 mW always-on), not met (`make power`) | run 31 |
+| Idle power | at most 15% of full load (standard cells) | 4.26% (1.91 of 44.90 mW) (`make power`) | run 31 |
+| SRAM power | at most 4 mW a macro (estimate) | 3.191 mW the highest, `u_sv0` to `u_sv4` (`make power`) | run 31 |
+| Static IR drop | within 3% per rail | 0.018% (0.33 mV) worst | run 31, sign-off |
+| DRC, LVS, antennas | clean | DRC clean, LVS clean, no antenna violation, no router violation | run 31, sign-off |
+| Gate simulation | the bench on both netlists | 24 of 24 runs pass | run 31, sign-off |
+| Bench, coverage, mutants | sign-off bars | 12 of 12 runs pass; 100% of lines and branches; 27 of 30 and 18 of 20 mutants caught | run 31, sign-off |
 
 ## Using it
 
@@ -104,14 +109,27 @@ Python module (`$PYTHON_EXE`) and Python 3, with the sky130A PDK in
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 The sign-off checks run beside the flow to placement, and the four checks of
 the placed database run side by side with the macro derates. A local run from
-a clean clone of commit 0c75747 (release 1.3's flow and checks) with an empty
-HOME passed in 13.6 minutes while a sign-off run shared the machine; one of
+a clean clone of commit a1e74ea (release 1.4's flow and checks) with an empty
+HOME passed in 11.6 minutes while a flow run shared the machine; one of
 commit 0fac59c (release 1.2's RTL) took about 17 minutes under a flow run,
 and release 1.0's took 479 s (8.0 minutes) on an idle machine and about 21
 minutes on a loaded one, against the 20-minute aim.
 Synthesis and placement take most of the time, and their thread count is
 pinned. A whole `make signoff` took 86 minutes on 15 cores with nothing else
 running (run 15) and is not part of CI.
+
+## Release 1.4
+
+Release 1.4 has the RTL, outline, macros, pins and interface of release 1.3
+and its own layout (run 31). The one change is in the constraints of both
+modes: the SRAM macros' clock pins carry the clocks' 0.4 ns of setup
+uncertainty beside their 0.11 ns of hold uncertainty. A clock uncertainty
+set on a pin replaces the clock's for setup and hold alike, and a side that
+the pin is not given has none, so release 1.3 timed every macro setup check
+without uncertainty. `make derate` now works out the uncertainty at the
+macros' clock pins as the timer applies it and fails on release 1.3's
+constraints. The hand-off timing reports give the worst setup and hold
+slack and path into the macro inputs.
 
 ## Release 1.3
 
@@ -163,42 +181,42 @@ and cases; the full-size RTL; the testbench with twelve runs, locked;
 constraints for both modes and both grades; the flow from synthesis through
 routing, four post-route stages that extract their parasitics as sign-off
 does (post-route repair, clock trim, electrical repair, timing ECO), fill
-and GDS; the hand-off set; `make signoff`; releases 1.0 to 1.3. On the
-routed block of run 30 every sign-off check passes under the release bars at
+and GDS; the hand-off set; `make signoff`; releases 1.0 to 1.4. On the
+routed block of run 31 every sign-off check passes under the release bars at
 90 MHz, and every own check passes. The review of release 1.1 (L1 to L4 in
 `doc/design_review.rst`) is closed apart from L2.
 
 What stays thin or open:
 
-- the idle clock network draws 1.84 mW against the 1.22 mW aim of review
-  finding L2, 1.839 mW of it in the always-on part (both ports' trees up to
+- the idle clock network draws 1.79 mW against the 1.22 mW aim of review
+  finding L2, 1.791 mW of it in the always-on part (both ports' trees up to
   the gates, the configuration tree with its balancing chain, the ungated
-  port and reset registers). Idle power is 4.33% of full load against the
+  port and reset registers). Idle power is 4.26% of full load against the
   15% limit;
-- sign-off's clock latency is 4.897 ns against the 5.0 ns of review finding
-  I1, 0.155 ns later than release 1.2's 4.742 ns. The tree stage's latency
-  depends on placement, and the synthesis without clock buffers gave a
-  different placement (latest branch 5.290 ns at ss on placement estimates,
-  against 5.150 ns in release 1.2); its slew passes can leave slow clock nets
-  after three passes (`runs/r27_tree_trials.rst`);
-- hold at ff is +0.081 ns, and the paths between the clocks keep 0.111 ns
-  (into `cfg_clk`) and 0.142 ns (into `clk`) at ff on top of 0.25 ns of port
+- sign-off's clock latency is 4.814 ns against the 5.0 ns of review finding
+  I1. The tree stage's latency depends on placement, and its slew passes
+  can leave slow clock nets after three passes (`runs/r27_tree_trials.rst`);
+- setup at ss is +0.091 ns, on the `dec_ready` port path, and the port
+  registers stand +0.165 ns from their clock's mean at ss against the
+  0.2 ns limit;
+- hold at ff is +0.071 ns, and the paths between the clocks keep 0.106 ns
+  (into `cfg_clk`) and 0.187 ns (into `clk`) at ff on top of 0.25 ns of port
   skew either way;
-- 16 clock delay buffers (`clkdlybuf4s25_1`, drive 1) stand on data nets,
-  placed by the resizer's repair as delay cells. The cell list allows them
-  and the listing counts them;
+- 14 clock delay buffers of drive 1 (13 `clkdlybuf4s25_1`, one
+  `clkdlybuf4s18_1`) stand on data nets, placed by the resizer's repair as
+  delay cells. The cell list allows them and the listing counts them;
 - the poly-cut rule in the timing ECO stage covers the one pair of cells
   that DRC has found (`o21ai_0` with an `and2_0` on its right); other pairs
   with the same fault would show only in DRC;
-- release 1.3 was built from a clean clone of f2d10af brought forward to
-  20526a1, with every stage's inputs equal by their content stamps; a fresh
-  clone was not built from the start;
+- in run 31, `make signoff` ran the macro derate check of d1b57ca, which
+  did not read the pins' setup uncertainty; the check of a1e74ea was run on
+  the same constraints and hand-off files afterwards and passes;
 - `make power`'s clock network by level must add up to the timer's clock
   group within 2%; that check has not been seen to fail;
 - the post-route stages catch a cell left without pin access (DRT-1231, run
   17) by moving it and routing again; on run 17's database the second
   routing started from 21,911 violations and was not run to the end, so that
-  path is not shown to converge. Runs 19 to 30 did not need it;
+  path is not shown to converge. Runs 19 to 31 did not need it;
 - the macro paths and macro power rest on the SRAMs' typical view only, so
   sign-off marks them as estimates;
 - a sector whose true start lies too far from the programmed `START` can
