@@ -180,7 +180,28 @@ The worst setup path at ss is now ``dec_ready`` into ``emitted_event_reg``
 Release bars
 ------------
 
-RELEASE_BARS_PLACEHOLDER
+``signoff run signoff/kvtr_engine.toml --release`` (what ``make release``
+runs) judged run 31's build from the project's checkout, where the lock is
+compared. It took about 23 minutes:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 288 s
+    PASS  sdc          21 of 21 items passed, 376 s
+    PASS  lvs          11 of 11 items passed, 668 s
+    PASS  drc          3 of 3 items passed, 1143 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kvtr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lines above are a selection; every one of the 30 checks passed, and
+``report.json`` says ``"release": true`` with nothing in ``not_run``.
+``signoff/pending`` is empty. After the release run, ``runs/signoff.csv``
+was renewed from this build by ``signoff run --record --only
+bench,size,placement,exceptions,constrained,slack,power,routing,sdc``, which
+wrote its 18 figures (setup +0.091 ns, hold +0.071 ns, 42,526 cells after
+synthesis); the release run had compared run 30's and passed.
 
 What stays thin
 ---------------
