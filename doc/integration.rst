@@ -49,7 +49,8 @@ that database ``make signoff`` passed sign-off (SIGNOFF PASS, 29 checks) and
 every own check and built the hand-off set. The clone was then brought to
 commit a1e74ea, which changes only the macro derate check and the hand-off
 timing reports (``flow/paths.tcl``), so the timing reports of the hand-off
-set were written again and the macro derate check was run again on it. Each
+set were written again and the macro derate check was run again on it.
+``signoff run --release`` then passed on the project's checkout. Each
 figure is given once, in a table or sentence that names its source. The
 sources are sign-off's own run (``build/signoff/kvtr_engine``,
 ``report.json``), the hand-off set, and the commands named beside the
