@@ -21,8 +21,10 @@ derate check run on them. `make signoff` passed the whole sign-off run and
 every own check and wrote the hand-off set, and `signoff run --release`
 from the project's checkout gives SIGNOFF PASS in both modes and at every
 corner with nothing open; `signoff/pending` is empty. The later commits
-change only documents, records and `runs/signoff.csv` (renewed from run 31
-by `signoff run --record`). The run record is `runs/r31_release.rst`, with
+change only documents, records, `runs/signoff.csv` (renewed from run 31
+by `signoff run --record`) and the two scripts that read a finished build
+for the records (`scripts/release_record.py`,
+`scripts/integration_figures.py`). The run record is `runs/r31_release.rst`, with
 the table of release 1.3 against release 1.4, its cell listing
 (`runs/r31_release_cells.txt`) and report excerpts
 (`runs/r31_release_excerpts.txt`).
