@@ -124,10 +124,11 @@ Second review
        while a model with the shift held still slips (159 bit errors). In the
        three that must decode cleanly, ``python3 model/gen_cases.py --check``
        (P = 6) counts 13, 15 and 26 jumps by a sample on the decoded path.
-       Bench run ``test=drift`` checks the RTL bit-exact: passes. Still open: at
-       R = 1.0 a true start 7/16 sample or more from the programmed one sits
-       on the window's edge before the shift can move, and such a sector can
-       come out a symbol late.
+       Bench run ``test=drift`` checks the RTL bit-exact: passes. Still open: a
+       true start beyond the tolerated start error, and now and then one at
+       its negative end, sits on the window's edge before the shift can move,
+       and such a sector can come out a symbol off (integration notes,
+       *Conditions of use*).
    * - S2
      - The core reset alone falls between clock edges while ``dec_valid`` is
        high, so the downstream logic sees the handshake change mid-cycle. A

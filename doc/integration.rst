@@ -701,7 +701,9 @@ it decodes correctly only while the true start of a sector lies close enough
 to the programmed start (``START``, in steps of 1/6 sample). Further off, the
 true path sits at the edge of the phase window until the window has moved,
 and a path one sample away fits as well, so the sector comes out one symbol
-late (or early, on the negative side) throughout.
+late (or early, on the negative side) throughout. Near the negative ends of
+the tolerated ranges below, an occasional sector already comes out a symbol
+early, over the whole sector or over its later part.
 
 The reference model measures the tolerated range. It decodes sectors from
 the model's channel with 1 LSB of noise, five seeds at each of three START
@@ -736,52 +738,191 @@ unchanged.
      - -9/16 to +5/16
      - -10/16 (1 of 15), +6/16 (2 of 15)
 
-The ranges are those in which 15 sectors decode, not ranges in which every
-sector does. Sectors built in the same way with seeds 905 to 1104, 600 a
-step, lose about one in a hundred at the ends of each range to a few bit
-errors: 9 of 600 at +6/16 and R = 1.0, 8 at -8/16 and 5 at +5/16 at R = 1.1.
-Even inside the ranges about one sector in several hundred has a bit error.
-
 At P = 8, a configuration that the specification accepts, the negative ends
 are one step narrower: -5/16 at R = 1.0, -7/16 at R = 1.1 and -8/16 at
-R = 1.2, where 600 sectors a step lose 1, 0 and 2. The steps beyond them,
--6/16, -8/16 and -9/16, lose 9, 19 and 32 of 600 sectors, of which 2, 3 and
-6 come out a whole symbol off.
+R = 1.2. The steps beyond them, -6/16, -8/16 and -9/16, lose 9, 19 and 32 of
+600 sectors (seeds 905 to 1104), of which 2, 3 and 6 come out a whole symbol
+off.
+
+The ranges are those in which 15 sectors decode, not ranges in which every
+sector does. We built 3,000 sectors a step in the same way (seeds 905 to
+1904) at each end. The ends lose up to about one sector in a hundred, and
+most of those have a few bits wrong. Some, however, come out a whole symbol
+early, with over 200 of the 512 bits wrong, which no code sized for a few
+bit errors corrects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - R
+     - Start error (sample)
+     - Sectors with bit errors (of 3,000)
+     - Sectors with more than 16 bits wrong
+   * - 6
+     - 1.0
+     - -6/16
+     - 2
+     - 1, 46 bits (``START.EXTRA`` 13, seed 1684)
+   * - 6
+     - 1.0
+     - +6/16
+     - 39
+     - none (at most 8 bits)
+   * - 6
+     - 1.1
+     - -8/16
+     - 33
+     - none (at most 12 bits)
+   * - 6
+     - 1.1
+     - +5/16
+     - 14
+     - none (at most 8 bits)
+   * - 6
+     - 1.2
+     - -9/16
+     - 15
+     - 1, a symbol early, 235 bits (``START.EXTRA`` 0, seed 1578)
+   * - 6
+     - 1.2
+     - +5/16
+     - 2
+     - none (at most 5 bits)
+   * - 8
+     - 1.0
+     - -5/16
+     - 4
+     - 1, a symbol early, 232 bits (``START.EXTRA`` 13, seed 1195)
+   * - 8
+     - 1.0
+     - +6/16
+     - 5
+     - none (at most 4 bits)
+   * - 8
+     - 1.1
+     - -7/16
+     - 19
+     - 1, a symbol early, 257 bits (``START.EXTRA`` 13, seed 1237)
+   * - 8
+     - 1.1
+     - +5/16
+     - 0
+     - none
+   * - 8
+     - 1.2
+     - -8/16
+     - 12
+     - 2, a symbol early, 219 and 236 bits (``START.EXTRA`` 0, seeds 1268
+       and 1578)
+   * - 8
+     - 1.2
+     - +5/16
+     - 0
+     - none
+
+One step inside each end that lost a sector with more than 16 bits wrong
+(P = 6: -5/16 at R = 1.0 and -8/16 at R = 1.2; P = 8: -4/16, -6/16 and
+-7/16), no sector of 3,000 had more than one bit wrong. Even inside the
+ranges about one sector in several hundred has a bit error.
 
 The front end must therefore place each sector's true start between 6/16
 sample before and 5/16 sample after the programmed START over the whole
 ratio range at P = 6, or within 6/16 either way at R = 1.0. At P = 8 it must
-keep the true start within 5/16 sample either way. Rounding to the 1/P sample
-steps of START alone can take up to 1/(2P) sample of that. Noisier signals
-were not swept.
+keep the true start within 5/16 sample either way. Where a sector a symbol
+off, or with tens of bits wrong, must not occur, those negative ends move
+one step inward: at P = 6 the true start must then lie within 5/16 sample
+either way (5/16 before to 6/16 after at R = 1.0), and at P = 8 between
+4/16 before and 5/16 after. Rounding to the 1/P sample steps of START alone
+can take up to 1/(2P) sample of that. Noisier signals were not swept.
 
 The programmed ratio may also be off. A ratio error e means that the tape's
 true rate is R (1 + e). On the model's own channel (1 LSB of noise, the true
-start at START, ``START.EXTRA`` 0, 13 and 31) the model at P = 6 loses no
-sector over these ranges, with 15 sectors a step:
+start at START, ``START.EXTRA`` 0, 13 and 31) the model loses no sector over
+these ranges at P = 6 or P = 8, with 15 sectors a step (seeds 900 to 904) in
+steps of 0.25%:
 
 .. list-table::
    :header-rows: 1
 
    * - R
-     - Tolerated ratio error
-     - At -1%
+     - Tolerated ratio error, P = 6 and 8
+     - Lost at -1%, P = 6
+     - Lost at -1%, P = 8
    * - 1.0
      - -0.5% to +0.5%
-     - 11 of 15 sectors lost
+     - 11 of 15 sectors
+     - 3 of 15
    * - 1.1
      - -0.5% to +0.5%
-     - 6 of 15 lost
+     - 6 of 15
+     - 2 of 15
    * - 1.2
      - -0.5% to +0.5%
-     - 3 of 15 lost
+     - 3 of 15
+     - none
 
-As with the start error, the ends of these ranges lose about one sector in
-a hundred to a few bit errors with more sectors: at R = 1.1 and -0.5%, 5 of
-600 (seeds 905 to 1104). With no ratio error at R = 1.0, 1 of 600 sectors
-has a bit error. The true rate must itself lie within 1.0 to 1.2, so at
-R = 1.0 only positive errors, and at R = 1.2 only negative ones, are within
-the specification.
+The true rate must itself lie within 1.0 to 1.2, so at R = 1.0 only positive
+errors, and at R = 1.2 only negative ones, are within the specification.
+With 3,000 sectors a step (seeds 905 to 1904) the ends of these ranges lose
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - R
+     - Ratio error
+     - Sectors with bit errors (of 3,000)
+     - Sectors with more than 16 bits wrong
+   * - 6
+     - 1.0
+     - +0.5%
+     - 1
+     - none (1 bit)
+   * - 6
+     - 1.1
+     - -0.5%
+     - 47
+     - 8, a symbol early over the later part of the sector, 79 to 169
+       bits (for example ``START.EXTRA`` 13, seed 1277: 169 bits)
+   * - 6
+     - 1.1
+     - +0.5%
+     - 0
+     - none
+   * - 6
+     - 1.2
+     - -0.5%
+     - 10
+     - 1, 19 bits (``START.EXTRA`` 31, seed 1778)
+   * - 8
+     - 1.0
+     - +0.5%
+     - 0
+     - none
+   * - 8
+     - 1.1
+     - -0.5%
+     - 8
+     - 2, 17 bits (``START.EXTRA`` 13, seed 1547) and 169 bits a symbol
+       early (``START.EXTRA`` 0, seed 1789)
+   * - 8
+     - 1.1
+     - +0.5%
+     - 0
+     - none
+   * - 8
+     - 1.2
+     - -0.5%
+     - 0
+     - none
+
+At -0.5% and R = 1.1 about one sector in 400 thus comes out a symbol early at
+P = 6. At -0.25%, for R = 1.1 and 1.2 at both P, no sector of 3,000 had more
+than one bit wrong, so where such a loss must not occur the front end must
+hold the ratio error within -0.25% to +0.5%. With no ratio error at R = 1.0,
+1 of 600 sectors (seeds 905 to 1104) has a bit error.
 
 The tolerance depends on the pulse. With a raised-cosine roll-off of 0.5 in
 place of the channel's 0.25, R = 1.0 loses 3, 2 and 9 of 102 sectors at
@@ -789,10 +930,10 @@ place of the channel's 0.25, R = 1.0 loses 3, 2 and 9 of 102 sectors at
 and none at 0 or above. With that pulse R = 1.1 and 1.2 lose none from -0.25%
 to +0.25%. Start and ratio errors together, and other pulses, were not swept.
 
-The model has no command for the ratio sweep or for the runs of 600
-sectors. These figures are the model's, from runs whose script is not in the
-repository, and the seeds of the ratio and roll-off runs are not in it
-either. Runs of 102 sectors depend on the seed.
+The model has no command for the ratio sweep or for the runs of 600 and
+3,000 sectors. These figures are the model's, from runs whose script is not
+in the repository, and the seeds of the roll-off runs are not in it either.
+Runs of 102 sectors depend on the seed.
 
 Changes from release 1.3
 ------------------------

@@ -222,17 +222,22 @@ What stays thin or open:
 - the macro paths and macro power rest on the SRAMs' typical view only, so
   sign-off marks them as estimates;
 - a sector whose true start lies too far from the programmed `START` can
-  come out a symbol late. At P = 6 the model check passes start errors of
-  -6/16 to +6/16 sample at R = 1.0, -8/16 to +5/16 at R = 1.1 and -9/16 to
-  +5/16 at R = 1.2 with 15 sectors a step
+  come out a symbol late or early. At P = 6 the model check passes start
+  errors of -6/16 to +6/16 sample at R = 1.0, -8/16 to +5/16 at R = 1.1 and
+  -9/16 to +5/16 at R = 1.2 with 15 sectors a step
   (`python3 model/gen_cases.py --start-error --rate R`); at P = 8 the
   negative ends are one step narrower, so the front end must keep the true
-  start within 5/16 sample either way. With 600 sectors a step the ends of
-  each range lose about one sector in a hundred to a few bit errors, and
-  about one in several hundred has a bit error inside them (1 of 600 at
-  R = 1.0). The ratio error that the model tolerates (integration notes,
-  *Conditions of use*) and the 600-sector figures come from model runs that
-  are not in the repository;
+  start within 5/16 sample either way. With 3,000 sectors a step the ends of
+  these ranges and of the ratio error's (-0.5% to +0.5%) lose up to about
+  one sector in a hundred, mostly to a few bit errors. Some come out a whole
+  symbol early instead: about one sector in 1,500 to 3,000 at P = 8's
+  negative start ends and at -9/16 for R = 1.2 at P = 6, and about one in
+  400 at -0.5% and R = 1.1 at P = 6. One step inward no sector of 3,000 had
+  more than one bit wrong, so a front end that must not lose such a sector
+  keeps one step inside those ends. About one sector in several hundred has
+  a bit error inside the ranges. The ratio error that the model tolerates
+  and the 600- and 3,000-sector figures (integration notes, *Conditions of
+  use*) come from model runs that are not in the repository;
 - CI's time depends on the machine's load (8.0 to about 21 minutes).
 
 ## RTL freeze
